@@ -1,0 +1,25 @@
+module mce_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // asynchronous assertion, release after two edges
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // scan bypass
+  assign sync_rst_n = test_mode ? rst_n : second_stage;
+
+endmodule
