@@ -145,14 +145,14 @@ Pose input handshake
 
 A pose is accepted in a cycle in which ``pose_in_valid`` and ``pose_in_ready`` are both high at the rising edge of ``clk``. ``pose_in_ready`` depends only on the engine's state, never on ``pose_in_valid``. ``pose_in_data`` and ``pose_in_tag`` are sampled in the accepting cycle only.
 
-The engine works in frames of ``II`` cycles (16 with three multipliers per lane, the built configuration). ``pose_in_ready`` is high in the first cycle of every frame, and in every cycle while the engine holds no pose. A pose accepted by an empty engine starts a new frame in its accepting cycle, so an isolated pose never waits. With ``pose_in_valid`` held high, one pose is accepted every ``II`` cycles.
+The engine works in frames of ``II`` cycles (12 with four multipliers per lane, the built configuration). ``pose_in_ready`` is high in the first cycle of every frame, and in every cycle while the engine holds no pose. A pose accepted by an empty engine starts a new frame in its accepting cycle, so an isolated pose never waits. With ``pose_in_valid`` held high, one pose is accepted every ``II`` cycles.
 
 ``pose_in_ready`` is low while the core is in reset (see Resets).
 
 Pose output
 -----------
 
-``pose_out_valid`` is high for exactly one cycle per accepted pose, ``LATENCY`` cycles after the accepting cycle (a pose accepted in cycle *t* is presented in cycle *t* + ``LATENCY``). ``LATENCY`` is 76 for the built configuration and does not depend on traffic, map writes or ring activity. Poses leave in the order in which they were accepted, with their tags. There is no back-pressure: the receiver must take every pose.
+``pose_out_valid`` is high for exactly one cycle per accepted pose, ``LATENCY`` cycles after the accepting cycle (a pose accepted in cycle *t* is presented in cycle *t* + ``LATENCY``). ``LATENCY`` is 74 for the built configuration and does not depend on traffic, map writes or ring activity. Poses leave in the order in which they were accepted, with their tags. There is no back-pressure: the receiver must take every pose.
 
 ``pose_out_data`` and ``pose_out_tag`` change only in a cycle in which ``pose_out_valid`` is high and hold their values until the next output. After a core reset they are undefined until the first output.
 
