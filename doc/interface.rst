@@ -360,7 +360,7 @@ A write stores the data field into the addressed register or map word. A read re
      - ``IDENT``
      - read
      - 16
-     - 0x4D33
+     - 0x4D34
      - engine identity; the low digit is the number of multipliers per lane
 
 Bits of a register narrower than the data field are taken from the low end of the data field on a write and read back as zero above it. Other addresses are unmapped. The configuration registers (0x1000 to 0x11FF) are write-only: a read of them is answered with ``error``.
