@@ -1,0 +1,726 @@
+module mce_lane
+  import mce_pkg::*;
+  import mce_sched_pkg::*;
+#(
+  parameter int LANE = 0
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            test_enable,
+
+  // schedule
+  input  logic [RESIDUE_BITS-1:0]         residue,
+  input  logic [AGES-1:0]                 set_by_age,
+
+  // configuration write port
+  input  logic                            cfg_we,
+  input  logic                            cfg_set,
+  input  logic [15:0]                     cfg_addr,
+  input  logic [31:0]                     cfg_data,
+
+  // plate geometry of both sets
+  input  logic [1:0][3:0][31:0]           plate_x0,
+  input  logic [1:0][3:0][31:0]           plate_y0,
+  input  logic [1:0][4:0]                 pitch,
+
+  // pose broadcast
+  input  logic [31:0]                     bcast_x,
+  input  logic [31:0]                     bcast_y,
+  input  logic [31:0]                     bcast_rz,
+
+  // plate select, to the crossbar and the other lanes
+  output logic                            lookup_on,
+  output logic [1:0]                      lookup_plate,
+  output logic [3:0]                      lookup_row,
+  output logic [4:0]                      lookup_col,
+  input  logic [3:0]                      peer_on,
+  input  logic [3:0][1:0]                 peer_plate,
+  output logic                            lane_off,
+  output logic                            lane_third,
+
+  // bank output registers
+  input  logic [3:0][63:0]                bank_even,
+  input  logic [3:0][63:0]                bank_odd,
+
+  // solve partials to the reduction tree
+  output logic [2:0][PART_WIDTH-1:0]      partial,
+  output logic [2:0]                      partial_tie
+);
+
+  localparam int T_SHIFT = ARM_SCALE - RZ_DROP;
+  localparam int ROW_SHIFT = FRAC_BITS - ROW_FRAC;
+  localparam int M = LANE_MULTIPLIERS;
+
+  // next residue and its set lookups
+  logic [RESIDUE_BITS-1:0] next_residue;
+  logic                    next_wrap;
+
+  assign next_wrap = (residue == RESIDUE_BITS'(INTERVAL - 1));
+  assign next_residue = next_wrap ? '0 : residue + 1'b1;
+
+  function automatic logic set_of(input int age, input logic wrap, input logic [AGES-1:0] sets);
+    int index;
+    index = wrap ? age - 1 : age;
+    if (index < 0) begin
+      index = 0;
+    end
+    return sets[index];
+  endfunction
+
+  function automatic logic signed [32:0] round_wide(input logic signed [32:0] value, input int shift);
+    logic signed [32:0] half;
+    logic signed [32:0] negative;
+    if (shift == 0) begin
+      return value;
+    end
+    half = 33'(1) <<< (shift - 1);
+    negative = value[32] ? 33'(1) : 33'(0);
+    return (value + half - negative) >>> shift;
+  endfunction
+
+  // stage fire and set registers
+  logic [STAGES-1:0] fire;
+  logic              bcast_set;
+  logic              plate_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fire <= '0;
+      bcast_set <= 1'b0;
+      plate_set <= 1'b0;
+    end else begin
+      for (int s = 0; s < STAGES; s++) begin
+        fire[s] <= STAGE_FIRE[s][next_residue];
+      end
+      if (STAGE_FIRE[ST_BIN][next_residue]) begin
+        bcast_set <= set_of(STAGE_AGE[ST_BIN][next_residue], next_wrap, set_by_age);
+      end else begin
+        bcast_set <= set_of(STAGE_AGE[ST_BUPD][next_residue], next_wrap, set_by_age);
+      end
+      plate_set <= set_of(STAGE_AGE[ST_PS][next_residue], next_wrap, set_by_age);
+    end
+  end
+
+  // configuration registers, two sets
+  logic [1:0][31:0]      cfg_ox;
+  logic [1:0][31:0]      cfg_oy;
+  logic [1:0][15:0]      cfg_ax;
+  logic [1:0][15:0]      cfg_ay;
+  logic [1:0][2:0][15:0] cfg_solve3;
+  logic [1:0][5:0][15:0] cfg_solve6_c;
+  logic [1:0][5:0][15:0] cfg_solve6_w;
+
+  logic       lane_hit;
+  logic [4:0] field;
+
+  assign lane_hit = cfg_we && (cfg_addr[15:7] == 9'h020) && (cfg_addr[6:5] == 2'(LANE));
+  assign field = cfg_addr[4:0];
+
+  for (genvar s = 0; s < 2; s++) begin : g_set
+    logic set_hit;
+
+    assign set_hit = lane_hit && (cfg_set == 1'(s));
+
+    mce_cfg_field #(.WIDTH(32)) u_ox (
+      .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
+      .write(set_hit && field == 5'd0), .data(cfg_data[31:0]), .value(cfg_ox[s])
+    );
+
+    mce_cfg_field #(.WIDTH(32)) u_oy (
+      .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
+      .write(set_hit && field == 5'd1), .data(cfg_data[31:0]), .value(cfg_oy[s])
+    );
+
+    mce_cfg_field #(.WIDTH(16)) u_ax (
+      .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
+      .write(set_hit && field == 5'd2), .data(cfg_data[15:0]), .value(cfg_ax[s])
+    );
+
+    mce_cfg_field #(.WIDTH(16)) u_ay (
+      .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
+      .write(set_hit && field == 5'd3), .data(cfg_data[15:0]), .value(cfg_ay[s])
+    );
+
+    for (genvar i = 0; i < 3; i++) begin : g_solve3
+      mce_cfg_field #(.WIDTH(16)) u_coefficient (
+        .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
+        .write(set_hit && field == 5'(4 + i)), .data(cfg_data[15:0]), .value(cfg_solve3[s][i])
+      );
+    end
+
+    for (genvar i = 0; i < 6; i++) begin : g_solve6
+      mce_cfg_field #(.WIDTH(16)) u_coefficient_c (
+        .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
+        .write(set_hit && field == 5'(8 + i)), .data(cfg_data[15:0]), .value(cfg_solve6_c[s][i])
+      );
+
+      mce_cfg_field #(.WIDTH(16)) u_coefficient_w (
+        .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
+        .write(set_hit && field == 5'(16 + i)), .data(cfg_data[15:0]), .value(cfg_solve6_w[s][i])
+      );
+    end
+  end
+
+  // broadcast: lane pose register
+  logic signed [32:0]         pose_qx;
+  logic signed [32:0]         pose_qy;
+  logic signed [RZ_WIDTH-1:0] pose_rz;
+  logic signed [32:0]         next_qx;
+  logic signed [32:0]         next_qy;
+  logic signed [RZ_WIDTH-1:0] next_rz;
+
+  always_comb begin
+    logic signed [32:0] rz_rounded;
+
+    next_qx = 33'(signed'(bcast_x)) + 33'(signed'(cfg_ox[bcast_set]));
+    next_qy = 33'(signed'(bcast_y)) + 33'(signed'(cfg_oy[bcast_set]));
+    rz_rounded = round_wide(33'(signed'(bcast_rz)), RZ_DROP);
+    if (rz_rounded > 33'sd131071) begin
+      next_rz = 18'sd131071;
+    end else if (rz_rounded < -33'sd131072) begin
+      next_rz = -18'sd131072;
+    end else begin
+      next_rz = rz_rounded[RZ_WIDTH-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_BIN] || fire[ST_BUPD]) begin
+      pose_qx <= next_qx;
+      pose_qy <= next_qy;
+      pose_rz <= next_rz;
+    end
+  end
+
+  // multiplier operand select registers
+  logic [M-1:0][A_SOURCES-1:0]    a_select;
+  logic [M-1:0][B_SOURCES-1:0]    b_select;
+  logic [M-1:0][C_SOURCES-1:0]    c_select;
+  logic [M-1:0][15:0]             coefficient;
+  logic [M-1:0][MAC_WIDTH-1:0]    product;
+  logic [M-1:0][MAC_WIDTH-1:0]    mac_result;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_select <= '0;
+      b_select <= '0;
+      c_select <= '0;
+    end else begin
+      for (int m = 0; m < M; m++) begin
+        a_select[m] <= MAC_A[m][next_residue];
+        b_select[m] <= MAC_B[m][next_residue];
+        c_select[m] <= MAC_C[m][next_residue];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < M; m++) begin
+      logic                     set;
+      logic [COEFFICIENTS-1:0]  pick;
+      logic [15:0]              value;
+
+      set = set_of(MAC_AGE[m][next_residue], next_wrap, set_by_age);
+      pick = MAC_K[m][next_residue];
+      value = '0;
+      if (pick[K_AX]) value = value | cfg_ax[set];
+      if (pick[K_AY]) value = value | cfg_ay[set];
+      for (int i = 0; i < 3; i++) begin
+        if (pick[K_S3_0 + i]) value = value | cfg_solve3[set][i];
+      end
+      for (int i = 0; i < 6; i++) begin
+        if (pick[K_SC_0 + i]) value = value | cfg_solve6_c[set][i];
+        if (pick[K_SW_0 + i]) value = value | cfg_solve6_w[set][i];
+      end
+      coefficient[m] <= value;
+    end
+  end
+
+  // lookup point
+  logic signed [POINT_WIDTH-1:0] point_x;
+  logic signed [POINT_WIDTH-1:0] point_y;
+  logic [M-1:0]                  lk_source_x;
+  logic [M-1:0]                  lk_source_y;
+
+  function automatic logic [M-1:0] one_hot(input int index);
+    logic [M-1:0] bits;
+    bits = '0;
+    bits[index] = 1'b1;
+    return bits;
+  endfunction
+
+  function automatic logic signed [MAC_WIDTH-1:0] pick_product(input logic [M-1:0] select, input logic [M-1:0][MAC_WIDTH-1:0] values);
+    logic [MAC_WIDTH-1:0] result;
+    result = '0;
+    for (int m = 0; m < M; m++) begin
+      if (select[m]) result = result | values[m];
+    end
+    return signed'(result);
+  endfunction
+
+  // round to nearest, ties away from zero, by a fixed shift
+  function automatic logic signed [MAC_WIDTH-1:0] round_shift(input logic signed [MAC_WIDTH-1:0] value, input int shift);
+    logic signed [MAC_WIDTH-1:0] half;
+    logic signed [MAC_WIDTH-1:0] negative;
+    if (shift == 0) begin
+      return value;
+    end
+    half = MAC_WIDTH'(1) <<< (shift - 1);
+    negative = value[MAC_WIDTH-1] ? MAC_WIDTH'(1) : MAC_WIDTH'(0);
+    return (value + half - negative) >>> shift;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lk_source_x <= '0;
+      lk_source_y <= '0;
+    end else begin
+      lk_source_x <= one_hot(SRC_LK_0[next_residue]);
+      lk_source_y <= one_hot(SRC_LK_1[next_residue]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_LK]) begin
+      point_x <= POINT_WIDTH'(pose_qx) + POINT_WIDTH'(round_shift(pick_product(lk_source_x, product), T_SHIFT));
+      point_y <= POINT_WIDTH'(pose_qy) + POINT_WIDTH'(round_shift(pick_product(lk_source_y, product), T_SHIFT));
+    end
+  end
+
+  // plate select
+  logic                 select_on;
+  logic [1:0]           select_plate;
+  logic [3:0]           select_row;
+  logic [4:0]           select_col;
+  logic [FRAC_BITS-1:0] select_u;
+  logic [FRAC_BITS-1:0] select_v;
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_PS]) begin
+      logic [4:0]                     shift;
+      logic                           found;
+      logic [1:0]                     plate;
+      logic [4:0]                     col;
+      logic [3:0]                     row;
+      logic [FRAC_BITS-1:0]           u;
+      logic [FRAC_BITS-1:0]           v;
+      logic signed [OFFSET_WIDTH-1:0] dx;
+      logic signed [OFFSET_WIDTH-1:0] dy;
+      logic signed [OFFSET_WIDTH-1:0] half;
+      logic                           in_x;
+      logic                           in_y;
+
+      shift = (pitch[plate_set] > 5'(FRAC_BITS)) ? pitch[plate_set] - 5'(FRAC_BITS) : 5'd0;
+      half = (shift == 5'd0) ? '0 : (OFFSET_WIDTH'(1) <<< (shift - 5'd1));
+      found = 1'b0;
+      plate = '0;
+      col = '0;
+      row = '0;
+      u = '0;
+      v = '0;
+      for (int p = 3; p >= 0; p--) begin
+        dx = OFFSET_WIDTH'(point_x) - OFFSET_WIDTH'(signed'(plate_x0[plate_set][p]));
+        dy = OFFSET_WIDTH'(point_y) - OFFSET_WIDTH'(signed'(plate_y0[plate_set][p]));
+        dx = (dx + half - (dx[OFFSET_WIDTH-1] ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0))) >>> shift;
+        dy = (dy + half - (dy[OFFSET_WIDTH-1] ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0))) >>> shift;
+        in_x = !dx[OFFSET_WIDTH-1] && (dx[OFFSET_WIDTH-1:FRAC_BITS+5] == '0);
+        in_y = !dy[OFFSET_WIDTH-1] && (dy[OFFSET_WIDTH-1:FRAC_BITS+4] == '0) && (dy[FRAC_BITS+3:FRAC_BITS] != 4'd15);
+        if (in_x && in_y) begin
+          found = 1'b1;
+          plate = 2'(p);
+          col = dx[FRAC_BITS+4:FRAC_BITS];
+          row = dy[FRAC_BITS+3:FRAC_BITS];
+          u = dx[FRAC_BITS-1:0];
+          v = dy[FRAC_BITS-1:0];
+        end
+      end
+      select_on <= found;
+      select_plate <= plate;
+      select_row <= row;
+      select_col <= col;
+      select_u <= u;
+      select_v <= v;
+    end
+  end
+
+  assign lookup_on = select_on;
+  assign lookup_plate = select_plate;
+  assign lookup_row = select_row;
+  assign lookup_col = select_col;
+
+  // slot: the lowest two lanes on a plate are served, a third gets zero
+  logic [1:0]           slot_a;
+  logic [1:0]           plate_a;
+  logic                 parity_a;
+  logic [FRAC_BITS-1:0] u_a;
+  logic [FRAC_BITS-1:0] v_a;
+  logic [1:0]           slot_b;
+  logic [1:0]           plate_b;
+  logic                 parity_b;
+  logic [FRAC_BITS-1:0] u_b;
+  logic [FRAC_BITS-1:0] v_b;
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_A1]) begin
+      int lower;
+
+      lower = 0;
+      for (int j = 0; j < LANE; j++) begin
+        if (peer_on[j] && peer_plate[j] == select_plate) begin
+          lower = lower + 1;
+        end
+      end
+      if (!select_on) begin
+        slot_a <= 2'd0;
+      end else if (lower == 0) begin
+        slot_a <= 2'd1;
+      end else if (lower == 1) begin
+        slot_a <= 2'd2;
+      end else begin
+        slot_a <= 2'd3;
+      end
+      plate_a <= select_plate;
+      parity_a <= select_row[0];
+      u_a <= select_u;
+      v_a <= select_v;
+    end
+  end
+
+  assign lane_off = (slot_a == 2'd0);
+  assign lane_third = (slot_a == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_SCB]) begin
+      slot_b <= slot_a;
+      plate_b <= plate_a;
+      parity_b <= parity_a;
+      u_b <= u_a;
+      v_b <= v_a;
+    end
+  end
+
+  // cell words from the plate's two banks
+  logic [63:0]          cell_even;
+  logic [63:0]          cell_odd;
+  logic                 cell_zero;
+  logic                 cell_parity;
+  logic [FRAC_BITS-1:0] cell_u;
+  logic [FRAC_BITS-1:0] cell_v;
+
+  always_ff @(posedge clk) begin
+    if ((fire[ST_X1] && slot_b == 2'd1) || (fire[ST_X2] && slot_b == 2'd2)) begin
+      cell_even <= bank_even[plate_b];
+      cell_odd <= bank_odd[plate_b];
+    end
+    if (fire[ST_X2]) begin
+      cell_zero <= (slot_b == 2'd0) || (slot_b == 2'd3);
+      cell_parity <= parity_b;
+      cell_u <= u_b;
+      cell_v <= v_b;
+    end
+  end
+
+  // nodes of the cell, zero for a lane without a plate
+  logic [63:0]        top_word;
+  logic [63:0]        bottom_word;
+  logic signed [15:0] c00;
+  logic signed [15:0] c01;
+  logic signed [15:0] c10;
+  logic signed [15:0] c11;
+  logic signed [15:0] w00;
+  logic signed [15:0] w01;
+  logic signed [15:0] w10;
+  logic signed [15:0] w11;
+
+  always_comb begin
+    top_word = cell_parity ? cell_odd : cell_even;
+    bottom_word = cell_parity ? cell_even : cell_odd;
+    if (cell_zero) begin
+      top_word = '0;
+      bottom_word = '0;
+    end
+    c00 = top_word[15:0];
+    w00 = top_word[31:16];
+    c01 = top_word[47:32];
+    w01 = top_word[63:48];
+    c10 = bottom_word[15:0];
+    w10 = bottom_word[31:16];
+    c11 = bottom_word[47:32];
+    w11 = bottom_word[63:48];
+  end
+
+  // node differences
+  logic signed [16:0]   dif_top;
+  logic signed [16:0]   dif_bottom;
+  logic signed [15:0]   dif_c00;
+  logic signed [15:0]   dif_c10;
+  logic [FRAC_BITS-1:0] dif_u;
+  logic [FRAC_BITS-1:0] dif_v;
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_D]) begin
+      dif_top <= 17'(c01) - 17'(c00);
+      dif_bottom <= 17'(c11) - 17'(c10);
+      dif_c00 <= c00;
+      dif_c10 <= c10;
+      dif_u <= cell_u;
+      dif_v <= cell_v;
+    end
+  end
+
+  // final pass differences, in-plane and vertical
+  logic signed [16:0]   final_top;
+  logic signed [16:0]   final_bottom;
+  logic signed [15:0]   final_c00;
+  logic signed [15:0]   final_c10;
+  logic signed [16:0]   final_w_top;
+  logic signed [16:0]   final_w_bottom;
+  logic signed [15:0]   final_w00;
+  logic signed [15:0]   final_w10;
+  logic [FRAC_BITS-1:0] final_u;
+  logic [FRAC_BITS-1:0] final_v;
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_DF]) begin
+      final_top <= 17'(c01) - 17'(c00);
+      final_bottom <= 17'(c11) - 17'(c10);
+      final_c00 <= c00;
+      final_c10 <= c10;
+      final_w_top <= 17'(w01) - 17'(w00);
+      final_w_bottom <= 17'(w11) - 17'(w10);
+      final_w00 <= w00;
+      final_w10 <= w10;
+      final_u <= cell_u;
+      final_v <= cell_v;
+    end
+  end
+
+  // row values and their difference
+  logic signed [ROW_WIDTH-1:0]  row_base;
+  logic signed [DIFF_WIDTH-1:0] row_step;
+  logic [FRAC_BITS-1:0]         row_v;
+  logic signed [ROW_WIDTH-1:0]  final_row_base;
+  logic signed [DIFF_WIDTH-1:0] final_row_step;
+  logic signed [ROW_WIDTH-1:0]  final_w_row_base;
+  logic signed [DIFF_WIDTH-1:0] final_w_row_step;
+  logic [M-1:0]                 df2_top_source;
+  logic [M-1:0]                 df2_bottom_source;
+  logic [M-1:0]                 df2f_top_source;
+  logic [M-1:0]                 df2f_bottom_source;
+  logic [M-1:0]                 df2fw_top_source;
+  logic [M-1:0]                 df2fw_bottom_source;
+  logic [M-1:0]                 nc_source;
+  logic [M-1:0]                 nfc_source;
+  logic [M-1:0]                 nfw_source;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      df2_top_source <= '0;
+      df2_bottom_source <= '0;
+      df2f_top_source <= '0;
+      df2f_bottom_source <= '0;
+      df2fw_top_source <= '0;
+      df2fw_bottom_source <= '0;
+      nc_source <= '0;
+      nfc_source <= '0;
+      nfw_source <= '0;
+    end else begin
+      df2_top_source <= one_hot(SRC_DF2C_0[next_residue]);
+      df2_bottom_source <= one_hot(SRC_DF2C_1[next_residue]);
+      df2f_top_source <= one_hot(SRC_DF2FC_0[next_residue]);
+      df2f_bottom_source <= one_hot(SRC_DF2FC_1[next_residue]);
+      df2fw_top_source <= one_hot(SRC_DF2FW_0[next_residue]);
+      df2fw_bottom_source <= one_hot(SRC_DF2FW_1[next_residue]);
+      nc_source <= one_hot(SRC_NC_0[next_residue]);
+      nfc_source <= one_hot(SRC_NFC_0[next_residue]);
+      nfw_source <= one_hot(SRC_NFW_0[next_residue]);
+    end
+  end
+
+  logic signed [MAC_WIDTH-1:0] df2_top_row;
+  logic signed [MAC_WIDTH-1:0] df2_bottom_row;
+  logic signed [MAC_WIDTH-1:0] df2f_top_row;
+  logic signed [MAC_WIDTH-1:0] df2f_bottom_row;
+  logic signed [MAC_WIDTH-1:0] df2fw_top_row;
+  logic signed [MAC_WIDTH-1:0] df2fw_bottom_row;
+
+  assign df2_top_row = round_shift(pick_product(df2_top_source, product), ROW_SHIFT);
+  assign df2_bottom_row = round_shift(pick_product(df2_bottom_source, product), ROW_SHIFT);
+  assign df2f_top_row = round_shift(pick_product(df2f_top_source, product), ROW_SHIFT);
+  assign df2f_bottom_row = round_shift(pick_product(df2f_bottom_source, product), ROW_SHIFT);
+  assign df2fw_top_row = round_shift(pick_product(df2fw_top_source, product), ROW_SHIFT);
+  assign df2fw_bottom_row = round_shift(pick_product(df2fw_bottom_source, product), ROW_SHIFT);
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_DF2C]) begin
+      row_base <= ROW_WIDTH'(df2_top_row);
+      row_step <= DIFF_WIDTH'(df2_bottom_row - df2_top_row);
+      row_v <= dif_v;
+    end
+    if (fire[ST_DF2FC]) begin
+      final_row_base <= ROW_WIDTH'(df2f_top_row);
+      final_row_step <= DIFF_WIDTH'(df2f_bottom_row - df2f_top_row);
+    end
+    if (fire[ST_DF2FW]) begin
+      final_w_row_base <= ROW_WIDTH'(df2fw_top_row);
+      final_w_row_step <= DIFF_WIDTH'(df2fw_bottom_row - df2fw_top_row);
+    end
+  end
+
+  // narrowed corrections
+  logic signed [CORR_WIDTH-1:0] correction;
+  logic signed [CORR_WIDTH-1:0] final_correction;
+  logic signed [CORR_WIDTH-1:0] final_w_correction;
+
+  always_ff @(posedge clk) begin
+    if (fire[ST_NC]) begin
+      correction <= CORR_WIDTH'(round_shift(pick_product(nc_source, product), FRAC_BITS));
+    end
+    if (fire[ST_NFC]) begin
+      final_correction <= CORR_WIDTH'(round_shift(pick_product(nfc_source, product), FRAC_BITS));
+    end
+    if (fire[ST_NFW]) begin
+      final_w_correction <= CORR_WIDTH'(round_shift(pick_product(nfw_source, product), FRAC_BITS));
+    end
+  end
+
+  // multiply-add units
+  logic [2:0][MAC_WIDTH-1:0] part;
+  logic [5:0][MAC_WIDTH-1:0] part_final;
+
+  for (genvar m = 0; m < M; m++) begin : g_mac
+    logic signed [A_WIDTH-1:0]   a;
+    logic signed [B_WIDTH-1:0]   b;
+    logic signed [MAC_WIDTH-1:0] c;
+
+    always_comb begin
+      a = '0;
+      if (a_select[m][A_U]) a = a | A_WIDTH'(dif_u);
+      if (a_select[m][A_V]) a = a | A_WIDTH'(row_v);
+      if (a_select[m][A_UF]) a = a | A_WIDTH'(final_u);
+      if (a_select[m][A_VF]) a = a | A_WIDTH'(final_v);
+      if (a_select[m][A_CFG]) a = a | A_WIDTH'(signed'(coefficient[m]));
+    end
+
+    always_comb begin
+      b = '0;
+      if (b_select[m][B_RZ]) b = b | B_WIDTH'(pose_rz);
+      if (b_select[m][B_DT]) b = b | B_WIDTH'(dif_top);
+      if (b_select[m][B_DB]) b = b | B_WIDTH'(dif_bottom);
+      if (b_select[m][B_DF]) b = b | B_WIDTH'(row_step);
+      if (b_select[m][B_CORR]) b = b | B_WIDTH'(correction);
+      if (b_select[m][B_FDT]) b = b | B_WIDTH'(final_top);
+      if (b_select[m][B_FDB]) b = b | B_WIDTH'(final_bottom);
+      if (b_select[m][B_FWDT]) b = b | B_WIDTH'(final_w_top);
+      if (b_select[m][B_FWDB]) b = b | B_WIDTH'(final_w_bottom);
+      if (b_select[m][B_FDF]) b = b | B_WIDTH'(final_row_step);
+      if (b_select[m][B_FWDF]) b = b | B_WIDTH'(final_w_row_step);
+      if (b_select[m][B_FCORR]) b = b | B_WIDTH'(final_correction);
+      if (b_select[m][B_FWCORR]) b = b | B_WIDTH'(final_w_correction);
+    end
+
+    always_comb begin
+      c = '0;
+      if (c_select[m][C_C00]) c = c | (MAC_WIDTH'(dif_c00) <<< FRAC_BITS);
+      if (c_select[m][C_C10]) c = c | (MAC_WIDTH'(dif_c10) <<< FRAC_BITS);
+      if (c_select[m][C_ROW0]) c = c | (MAC_WIDTH'(row_base) <<< FRAC_BITS);
+      if (c_select[m][C_HALF]) c = c | (MAC_WIDTH'(1) <<< (PART_DROP - 1));
+      if (c_select[m][C_FC00]) c = c | (MAC_WIDTH'(final_c00) <<< FRAC_BITS);
+      if (c_select[m][C_FC10]) c = c | (MAC_WIDTH'(final_c10) <<< FRAC_BITS);
+      if (c_select[m][C_FW00]) c = c | (MAC_WIDTH'(final_w00) <<< FRAC_BITS);
+      if (c_select[m][C_FW10]) c = c | (MAC_WIDTH'(final_w10) <<< FRAC_BITS);
+      if (c_select[m][C_FROW0]) c = c | (MAC_WIDTH'(final_row_base) <<< FRAC_BITS);
+      if (c_select[m][C_FWROW0]) c = c | (MAC_WIDTH'(final_w_row_base) <<< FRAC_BITS);
+      for (int i = 0; i < 6; i++) begin
+        if (c_select[m][C_PARTF0 + i]) c = c | signed'(part_final[i]);
+      end
+    end
+
+    assign mac_result[m] = MAC_WIDTH'(a * b) + c;
+
+    always_ff @(posedge clk) begin
+      product[m] <= mac_result[m];
+    end
+  end
+
+  // solve partial registers
+  logic [2:0][M-1:0] part_source;
+  logic [5:0][M-1:0] part_final_source;
+  logic [2:0]        part_load;
+  logic [5:0]        part_final_load;
+
+  function automatic logic [M-1:0] load_source(input int code);
+    return (code == 0) ? '0 : one_hot(code - 1);
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_source <= '0;
+      part_final_source <= '0;
+    end else begin
+      part_source[0] <= load_source(LOAD_PART0[next_residue]);
+      part_source[1] <= load_source(LOAD_PART1[next_residue]);
+      part_source[2] <= load_source(LOAD_PART2[next_residue]);
+      part_final_source[0] <= load_source(LOAD_PARTF0[next_residue]);
+      part_final_source[1] <= load_source(LOAD_PARTF1[next_residue]);
+      part_final_source[2] <= load_source(LOAD_PARTF2[next_residue]);
+      part_final_source[3] <= load_source(LOAD_PARTF3[next_residue]);
+      part_final_source[4] <= load_source(LOAD_PARTF4[next_residue]);
+      part_final_source[5] <= load_source(LOAD_PARTF5[next_residue]);
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      part_load[i] = |part_source[i];
+    end
+    for (int i = 0; i < 6; i++) begin
+      part_final_load[i] = |part_final_source[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (part_load[i]) begin
+        part[i] <= pick_product(part_source[i], mac_result);
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (part_final_load[i]) begin
+        part_final[i] <= pick_product(part_final_source[i], mac_result);
+      end
+    end
+  end
+
+  // partials to the tree: rounded, with the tie correction left to the sum
+  logic [1:0] tree_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tree_group <= 2'd0;
+    end else if (STAGE_FIRE[ST_TR6A][next_residue]) begin
+      tree_group <= 2'd1;
+    end else if (STAGE_FIRE[ST_TR6B][next_residue]) begin
+      tree_group <= 2'd2;
+    end else begin
+      tree_group <= 2'd0;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic signed [MAC_WIDTH-1:0] value;
+      logic signed [MAC_WIDTH-1:0] high;
+
+      case (tree_group)
+        2'd1: value = signed'(part_final[i]);
+        2'd2: value = signed'(part_final[3 + i]);
+        default: value = signed'(part[i]);
+      endcase
+      high = value >>> PART_DROP;
+      partial[i] = PART_WIDTH'(high);
+      partial_tie[i] = (value[PART_DROP-1:0] == '0) && (value[MAC_WIDTH-1] || high == '0);
+    end
+  end
+
+endmodule

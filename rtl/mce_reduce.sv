@@ -1,0 +1,150 @@
+module mce_reduce
+  import mce_pkg::*;
+  import mce_sched_pkg::*;
+(
+  input  logic                            clk,
+
+  // input stage
+  input  logic                            accept,
+  input  logic [191:0]                    pose_in_data,
+  input  logic [7:0]                      pose_in_tag,
+  input  logic                            store_write,
+  input  logic [2:0]                      store_slot,
+
+  // broadcast to the lanes
+  input  logic                            bcast_input,
+  output logic [31:0]                     bcast_x,
+  output logic [31:0]                     bcast_y,
+  output logic [31:0]                     bcast_rz,
+
+  // lane partials
+  input  logic                            tree_sum,
+  input  logic [3:0][2:0][PART_WIDTH-1:0] partial,
+  input  logic [3:0][2:0]                 partial_tie,
+
+  // scale and subtract
+  input  logic [2:0]                      update_stage,
+  input  logic                            update_set,
+  input  logic [2:0]                      update_slot,
+  input  logic [1:0][2:0][4:0]            scale3,
+  input  logic [1:0][5:0][4:0]            scale6,
+  output logic [2:0][31:0]                result,
+  output logic [7:0]                      result_tag
+);
+
+  localparam int SHIFT_WIDTH = 6;
+
+  // input register
+  logic [191:0] input_pose;
+  logic [7:0]   input_tag;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_pose <= pose_in_data;
+      input_tag <= pose_in_tag;
+    end
+  end
+
+  // pose store, one slot per pose in flight
+  logic [AGES-1:0][191:0] store_pose;
+  logic [AGES-1:0][7:0]   store_tag;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < AGES; s++) begin
+      if (store_write && store_slot == 3'(s)) begin
+        store_pose[s] <= input_pose;
+        store_tag[s] <= input_tag;
+      end
+    end
+  end
+
+  // pose update register and broadcast
+  logic [31:0] update_x;
+  logic [31:0] update_y;
+  logic [31:0] update_rz;
+
+  assign bcast_x = bcast_input ? input_pose[31:0] : update_x;
+  assign bcast_y = bcast_input ? input_pose[63:32] : update_y;
+  assign bcast_rz = bcast_input ? input_pose[191:160] : update_rz;
+
+  // adder tree: four lanes' rounded partials less their tie corrections
+  logic signed [2:0][SUM_WIDTH-1:0] tsum_q;
+
+  always_ff @(posedge clk) begin
+    if (tree_sum) begin
+      for (int i = 0; i < 3; i++) begin
+        logic signed [SUM_WIDTH-1:0] total;
+        logic [2:0]                  ties;
+
+        total = '0;
+        ties = '0;
+        for (int h = 0; h < 4; h++) begin
+          total = total + SUM_WIDTH'(signed'(partial[h][i]));
+          ties = ties + 3'(partial_tie[h][i]);
+        end
+        tsum_q[i] <= total - SUM_WIDTH'(ties);
+      end
+    end
+  end
+
+  // scale, round and subtract from the input pose
+  logic [2:0][31:0] pose_axis;
+  logic [2:0][4:0]  scale;
+
+  always_comb begin
+    logic [191:0] pose;
+
+    pose = store_pose[update_slot];
+    if (update_stage[0]) begin
+      pose_axis[0] = pose[31:0];
+      pose_axis[1] = pose[63:32];
+      pose_axis[2] = pose[191:160];
+      scale = scale3[update_set];
+    end else if (update_stage[1]) begin
+      pose_axis[0] = pose[31:0];
+      pose_axis[1] = pose[63:32];
+      pose_axis[2] = pose[95:64];
+      scale = scale6[update_set][2:0];
+    end else begin
+      pose_axis[0] = pose[127:96];
+      pose_axis[1] = pose[159:128];
+      pose_axis[2] = pose[191:160];
+      scale = scale6[update_set][5:3];
+    end
+    result_tag = store_tag[update_slot];
+  end
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic signed [SHIFT_WIDTH:0]   exponent;
+      logic [SHIFT_WIDTH-1:0]        shift;
+      logic signed [SUM_WIDTH-1:0]   half;
+      logic signed [SUM_WIDTH-1:0]   negative;
+      logic signed [SUM_WIDTH-1:0]   delta;
+      logic signed [SUM_WIDTH+32:0]  difference;
+
+      exponent = (SHIFT_WIDTH + 1)'(scale[i]) + (SHIFT_WIDTH + 1)'(ROW_FRAC - PART_DROP);
+      shift = (exponent < 0) ? '0 : SHIFT_WIDTH'(exponent);
+      half = (shift == '0) ? '0 : (SUM_WIDTH'(1) <<< (shift - 1'b1));
+      negative = tsum_q[i][SUM_WIDTH-1] ? SUM_WIDTH'(1) : SUM_WIDTH'(0);
+      delta = (shift == '0) ? tsum_q[i] : ((tsum_q[i] + half - negative) >>> shift);
+      difference = (SUM_WIDTH + 33)'(signed'(pose_axis[i])) - (SUM_WIDTH + 33)'(delta);
+      if (difference > (SUM_WIDTH + 33)'(32'sh7fffffff)) begin
+        result[i] = 32'h7fffffff;
+      end else if (difference < -(SUM_WIDTH + 33)'(33'sh080000000)) begin
+        result[i] = 32'h80000000;
+      end else begin
+        result[i] = difference[31:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_stage[0]) begin
+      update_x <= result[0];
+      update_y <= result[1];
+      update_rz <= result[2];
+    end
+  end
+
+endmodule

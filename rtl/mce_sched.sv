@@ -1,0 +1,196 @@
+module mce_sched
+  import mce_sched_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    mem_stop,
+
+  // pose admission
+  input  logic                    pose_in_valid,
+  output logic                    pose_in_ready,
+  output logic                    accept,
+  input  logic                    active_set,
+  output logic                    idle_busy,
+
+  // frame position and the poses in flight by age
+  output logic [RESIDUE_BITS-1:0] residue,
+  output logic [AGES-1:0]         set_by_age,
+  output logic [AGES-1:0][2:0]    slot_by_age,
+
+  // stages that serve a pose in this cycle
+  output logic                    slot1,
+  output logic                    slot2,
+  output logic                    lookup_valid,
+  output logic                    bcast_input,
+  output logic                    store_write,
+  output logic [2:0]              store_slot,
+  output logic [2:0]              update_stage,
+  output logic                    update_valid,
+  output logic                    update_set,
+  output logic [2:0]              update_slot,
+  output logic                    tree_sum,
+
+  // head events from the lanes
+  input  logic [3:0]              lane_off,
+  input  logic [3:0]              lane_third,
+  output logic                    off_plate_event,
+  output logic                    third_head_event,
+
+  // map access
+  input  logic                    map_req,
+  output logic                    map_grant
+);
+
+  localparam logic [2:0] SLOTS = 3'(AGES);
+
+  // poses in flight by age
+  logic [AGES-1:0] valid_by_age;
+  logic [2:0]      next_slot;
+  logic [3:0]      in_flight;
+  logic            ready;
+
+  // next residue: held at zero while the engine is empty
+  logic [RESIDUE_BITS-1:0] next_residue;
+  logic                    wrap;
+  logic                    leaving;
+  logic [3:0]              next_in_flight;
+
+  assign accept = pose_in_valid && ready;
+  assign wrap = (residue == RESIDUE_BITS'(INTERVAL - 1));
+  assign next_in_flight = in_flight + 4'(accept) - 4'(leaving);
+  assign next_residue = (next_in_flight == 4'd0) ? '0 : (wrap ? '0 : residue + 1'b1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      residue <= '0;
+      in_flight <= '0;
+      ready <= 1'b0;
+      next_slot <= '0;
+      valid_by_age <= '0;
+      set_by_age <= '0;
+      slot_by_age <= '0;
+    end else begin
+      residue <= next_residue;
+      in_flight <= next_in_flight;
+      ready <= (next_residue == '0) && !mem_stop;
+      if (accept) begin
+        next_slot <= (next_slot == SLOTS - 3'd1) ? 3'd0 : next_slot + 3'd1;
+      end
+      if (next_in_flight == 4'd0) begin
+        valid_by_age <= '0;
+      end else if (wrap) begin
+        valid_by_age <= {valid_by_age[AGES-2:0], 1'b0};
+        set_by_age <= {set_by_age[AGES-2:0], 1'b0};
+        slot_by_age <= {slot_by_age[AGES-2:0], 3'd0};
+      end
+      if (accept) begin
+        valid_by_age[0] <= 1'b1;
+        set_by_age[0] <= active_set;
+        slot_by_age[0] <= next_slot;
+      end
+    end
+  end
+
+  assign pose_in_ready = ready;
+
+  // the idle set is busy while a pose in flight uses it
+  always_comb begin
+    idle_busy = 1'b0;
+    for (int a = 0; a < AGES; a++) begin
+      if (valid_by_age[a] && set_by_age[a] != active_set) begin
+        idle_busy = 1'b1;
+      end
+    end
+  end
+
+  // pose of a stage in the next cycle
+  function automatic int age_index(input int age, input logic next_wrap);
+    int index;
+    index = next_wrap ? age - 1 : age;
+    return (index < 0) ? 0 : index;
+  endfunction
+
+  logic next_wrap;
+
+  assign next_wrap = (next_residue == '0);
+
+  // a pose accepted in this cycle is age zero in the next
+  logic [AGES-1:0]      next_valid;
+  logic [AGES-1:0]      next_set;
+  logic [AGES-1:0][2:0] next_slot_by_age;
+
+  always_comb begin
+    next_valid = valid_by_age;
+    next_set = set_by_age;
+    next_slot_by_age = slot_by_age;
+    if (accept) begin
+      next_valid[0] = 1'b1;
+      next_set[0] = active_set;
+      next_slot_by_age[0] = next_slot;
+    end
+  end
+
+  function automatic logic stage_valid(input int stage);
+    if (!STAGE_FIRE[stage][next_residue]) begin
+      return 1'b0;
+    end
+    return next_valid[age_index(STAGE_AGE[stage][next_residue], next_wrap)];
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot1 <= 1'b0;
+      slot2 <= 1'b0;
+      lookup_valid <= 1'b0;
+      bcast_input <= 1'b0;
+      store_write <= 1'b0;
+      store_slot <= '0;
+      update_stage <= '0;
+      update_valid <= 1'b0;
+      update_set <= 1'b0;
+      update_slot <= '0;
+      tree_sum <= 1'b0;
+    end else begin
+      slot1 <= STAGE_FIRE[ST_A1][next_residue];
+      slot2 <= STAGE_FIRE[ST_A2][next_residue];
+      lookup_valid <= stage_valid(ST_A1) || stage_valid(ST_A2);
+      bcast_input <= STAGE_FIRE[ST_BIN][next_residue];
+      store_write <= stage_valid(ST_BIN);
+      store_slot <= next_slot_by_age[age_index(STAGE_AGE[ST_BIN][next_residue], next_wrap)];
+      tree_sum <= STAGE_FIRE[ST_TR3][next_residue] || STAGE_FIRE[ST_TR6A][next_residue] || STAGE_FIRE[ST_TR6B][next_residue];
+      update_stage <= {STAGE_FIRE[ST_SB6B][next_residue], STAGE_FIRE[ST_SB6A][next_residue], STAGE_FIRE[ST_SB3][next_residue]};
+      update_valid <= stage_valid(ST_SB3) || stage_valid(ST_SB6A) || stage_valid(ST_SB6B);
+      if (STAGE_FIRE[ST_SB3][next_residue]) begin
+        update_set <= next_set[age_index(STAGE_AGE[ST_SB3][next_residue], next_wrap)];
+        update_slot <= next_slot_by_age[age_index(STAGE_AGE[ST_SB3][next_residue], next_wrap)];
+      end else if (STAGE_FIRE[ST_SB6A][next_residue]) begin
+        update_set <= next_set[age_index(STAGE_AGE[ST_SB6A][next_residue], next_wrap)];
+        update_slot <= next_slot_by_age[age_index(STAGE_AGE[ST_SB6A][next_residue], next_wrap)];
+      end else begin
+        update_set <= next_set[age_index(STAGE_AGE[ST_SB6B][next_residue], next_wrap)];
+        update_slot <= next_slot_by_age[age_index(STAGE_AGE[ST_SB6B][next_residue], next_wrap)];
+      end
+    end
+  end
+
+  // a pose leaves with its output
+  assign leaving = update_valid && update_stage[2];
+
+  // head events, one cycle after the first address of a pass
+  logic event_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+    end else begin
+      event_valid <= slot1 && lookup_valid;
+    end
+  end
+
+  assign off_plate_event = event_valid && (|lane_off);
+  assign third_head_event = event_valid && (|lane_third);
+
+  // map access in a cycle whose bank slot no pose can take
+  assign map_grant = map_req && MAP_SLOT[residue] && !mem_stop;
+
+endmodule
