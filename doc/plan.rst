@@ -80,3 +80,83 @@ The reduction sums the four lanes' partials of each row, S_i = part_i0 + part_i1
 - final: out_i = sat(in_i - rnd(S_i, *e_i*), 32) for the six axes with SCALE6
 
 The host sets each solve row's coefficients to round(M_ih 2^SCALE_i), with M the solve matrix in pose units per map unit and SCALE_i the largest value for which every coefficient of the row fits 16 bits.
+
+Wordlength search
+-----------------
+
+The widths of the fixed-point datapath come from a search that minimizes a hardware cost subject to the accuracy limits, following Han and Evans, "Optimum wordlength search using sensitivity information" (Sections 3.2, 4.5 and 5.3), and Nguyen, Menard and Sentieys, "Novel algorithms for word-length optimization" (Sections 2 and 4.1). ``python3 model/wordlength.py`` runs it and writes model/widths.py and this section.
+
+The cost is the number of bits that the widths set in the four lanes and the adder tree. It counts the 4 multipliers of a lane as 18 by (17 + ``ROW_FRAC``) arrays, the rounded arm terms, the plate-select offsets, the fractions, the products and row values of the interpolation, the corrections, and three partials per lane with their bus and four-input sums. The accuracy is the RMS error per axis against the floating-point reference over 5000 random poses on each of two stage geometries (134 by 63 mm and 67 by 31 mm plates), each with its own map. A candidate meets the constraint when every axis is at most 80% of its limit, which leaves a margin of 20%. Rounding the output to the pose LSB alone gives 0.072 nm and 0.289 nrad, so the angles use 0.58 of their limit before any internal width is narrowed.
+
+Three bounds come from range rather than accuracy. The 18-bit rz must hold twice the stage's Rz limit of 100 urad, so ``RZ_DROP`` is at least 1. Because e_i is clamped at zero, a row whose scale is below ``PART_DROP`` - ``ROW_FRAC`` would be mis-scaled, so ``PART_DROP`` is at most 16 + ``ROW_FRAC``, which serves row scales down to 16 (head spacings down to about 40 mm). ``FRAC_BITS`` is at most 12, so that every ``PITCH`` from 12 to 28 is legal.
+
+One-variable simulations, in which each variable is coarsened alone with the others at their finest, give the sensitivities below as the worst ratio of RMS error to limit. ``RZ_DROP`` moves the ratio by less than 0.001, since a lookup point that moves by a few micrometres sees a smooth map change by far less than its LSB. A larger value only widens the rounded arm term, so it stays at its range bound. Each bit of ``ROW_FRAC`` widens every multiplier by a column and gains little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Ratio by value
+   * - RZ_DROP
+     - 0.58 at 1 to 15
+   * - FRAC_BITS
+     - 0.58 at 12 to 10, 0.59 at 9 to 8, 0.60 at 7, 0.66 at 6, 0.85 at 5
+   * - ROW_FRAC
+     - 0.58 at 2, 0.59 at 1, 0.60 at 0
+   * - PART_DROP
+     - 0.58 at 0 to 14, 0.59 at 15 to 16, 0.61 at 17, 0.68 at 18
+
+The search starts from the cheapest value of each variable that meets the constraint alone. It then adds accuracy where the error falls most per bit of cost until the constraint holds, and removes bits where the cost falls most per unit of error for as long as the constraint holds. The steps are listed below, with x the x RMS in nm and angle the worst angle RMS in nrad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - RZ_DROP
+     - FRAC_BITS
+     - ROW_FRAC
+     - PART_DROP
+     - Cost
+     - x
+     - angle
+     - Ratio
+   * - finest
+     - 1
+     - 12
+     - 2
+     - 0
+     - 7644
+     - 0.072
+     - 0.292
+     - 0.584
+   * - start
+     - 1
+     - 6
+     - 0
+     - 16
+     - 6338
+     - 0.087
+     - 0.382
+     - 0.764
+   * - down 1, try FRAC_BITS
+     - 1
+     - 5
+     - 0
+     - 16
+     - 6286
+     - 0.095
+     - 0.477
+     - 0.954
+   * - frozen
+     - 1
+     - 6
+     - 0
+     - 16
+     - 6338
+     - 0.087
+     - 0.382
+     - 0.764
+
+The frozen widths are ``RZ_DROP`` = 1, ``FRAC_BITS`` = 6, ``ROW_FRAC`` = 0 and ``PART_DROP`` = 16, so ``CORR_WIDTH`` is 16 and ``PART_WIDTH`` is 16.
+
+The number of passes is not a search variable. Cantin, "Méthode de détermination automatique de la taille des chemins de données" (Section 3.1), optimizes iterations and widths together, but here the floating-point reference with one pass differs from its result with three by 2.0e-10 nm RMS on x, because the pose moves between passes by the correction only.
