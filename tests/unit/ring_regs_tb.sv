@@ -110,7 +110,7 @@ module ring_regs_tb;
   );
 
   mce_regs #(
-    .LANE_MULTIPLIERS(3)
+    .LANE_MULTIPLIERS(4)
   ) u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -459,7 +459,7 @@ module ring_regs_tb;
       fail($sformatf("first STATUS read: status 0x%02h data 0x%016h", status, read_data));
     end
     expect_read(STATUS, 64'h02, "second STATUS read");
-    expect_read(IDENT, 64'h4D33, "IDENT");
+    expect_read(IDENT, 64'h4D34, "IDENT");
     expect_read(OFF_PLATE_COUNT, 64'd0, "OFF_PLATE_COUNT after reset");
     expect_read(THIRD_HEAD_COUNT, 64'd0, "THIRD_HEAD_COUNT after reset");
     if (pitch[0] != 5'd20 || pitch[1] != 5'd20 || active_set != 1'b0) begin
@@ -768,7 +768,7 @@ module ring_regs_tb;
       request_bytes(bytes, 8'd0, READ, IDENT, 64'd0);
       send_bytes(bytes);
       wait_packet(40, got, packet);
-      if (start >= 1 && (!got || packet.data[1] != 8'h09 || packet.data[9] != 8'h33)) begin
+      if (start >= 1 && (!got || packet.data[1] != 8'h09 || packet.data[9] != 8'h34)) begin
         fail($sformatf("packet starting at edge %0d after a ring reset not taken", start + 2));
       end
       if (start < 1 && got) begin
