@@ -74,7 +74,7 @@ class Config:
     scale6: list = field(default_factory=lambda: [0] * 6)
 
     def registers(self):
-        """(address, value, width, signed) of every configuration register, in address order."""
+        """(address, value, width, signed) of every configuration register in address order"""
         rows = []
         for head in range(HEADS):
             base = 0x1000 + 0x20 * head
@@ -149,10 +149,15 @@ def counter_total(passes):
 
 # scalar model
 
+def lookup_point(estimate, config, widths, head):
+    rz = sat(rnd(estimate[5], widths.rz_drop), RZ_WIDTH)
+    px = estimate[0] + config.head_ox[head] + rnd(rz * config.head_ax[head], ARM_SCALE - widths.rz_drop)
+    py = estimate[1] + config.head_oy[head] + rnd(rz * config.head_ay[head], ARM_SCALE - widths.rz_drop)
+    return px, py
+
+
 def place_heads(estimate, config, widths):
-    """Lookup of one pass: per head (plate, dx, dy) or None, and whether it is served."""
-    x, y, rz_pose = estimate[0], estimate[1], estimate[5]
-    rz = sat(rnd(rz_pose, widths.rz_drop), RZ_WIDTH)
+    """per head (plate, dx, dy) or None, and whether the head is served"""
     shift = config.pitch - widths.frac_bits
     if shift < 0:
         raise ValueError(f"PITCH {config.pitch} below FRAC_BITS {widths.frac_bits}")
@@ -161,8 +166,7 @@ def place_heads(estimate, config, widths):
 
     places = []
     for head in range(HEADS):
-        px = x + config.head_ox[head] + rnd(rz * config.head_ax[head], ARM_SCALE - widths.rz_drop)
-        py = y + config.head_oy[head] + rnd(rz * config.head_ay[head], ARM_SCALE - widths.rz_drop)
+        px, py = lookup_point(estimate, config, widths, head)
         place = None
         for plate in range(PLATES):
             dx = rnd(px - config.plate_x0[plate], shift)
@@ -206,7 +210,7 @@ def interpolate(words, place, widths):
 
 
 def lane_corrections(estimate, config, words, widths):
-    """One pass of lookups: per-head (c, w), off-plate flag and third-head flag."""
+    """per head (c, w) of one pass, and whether a head was on no plate or a third on one"""
     places, served = place_heads(estimate, config, widths)
     corrections = []
     for place, is_served in zip(places, served):
@@ -216,8 +220,8 @@ def lane_corrections(estimate, config, words, widths):
     return corrections, off_plate, third_head
 
 
-def correct_pose(pose, config, words, widths=None):
-    """Corrected pose, passes with a head on no plate, passes with a third or fourth head."""
+def correct_pose(pose, config, words, widths=None, estimates=None):
+    """corrected pose, passes with a head on no plate, passes with a third or fourth head"""
     widths = widths or frozen_widths()
     pose = [int(axis) for axis in pose]
     estimate = list(pose)
@@ -225,6 +229,8 @@ def correct_pose(pose, config, words, widths=None):
     third_passes = 0
 
     for _ in range(PASSES):
+        if estimates is not None:
+            estimates.append(list(estimate))
         corrections, off_plate, third_head = lane_corrections(estimate, config, words, widths)
         off_passes += off_plate
         third_passes += third_head
@@ -238,6 +244,8 @@ def correct_pose(pose, config, words, widths=None):
             shift = max(config.scale3[row] + widths.row_frac - widths.part_drop, 0)
             estimate[axis] = sat(pose[axis] - rnd(sums[row], shift), POSE_WIDTH)
 
+    if estimates is not None:
+        estimates.append(list(estimate))
     corrections, off_plate, third_head = lane_corrections(estimate, config, words, widths)
     off_passes += off_plate
     third_passes += third_head
@@ -256,7 +264,7 @@ def correct_pose(pose, config, words, widths=None):
 # vectorized model
 
 def node_tables(words):
-    """c and w of node k (low half) and node k + 1 (high half) of every map word."""
+    """c and w of node k (low half) and node k + 1 (high half) of every map word"""
     table = np.array(words, dtype=np.uint64).reshape(PLATES, NODE_ROWS, CELL_COLUMNS)
 
     def field16(shift):
@@ -267,7 +275,6 @@ def node_tables(words):
 
 
 class Registers:
-    """Configuration registers as int64 arrays for the vectorized path."""
 
     def __init__(self, config):
         self.head_ox = np.array(config.head_ox, dtype=np.int64)
@@ -340,7 +347,6 @@ def lane_corrections_array(estimate, registers, nodes, widths):
 
 
 def correct_poses(poses, config, words, widths=None, nodes=None):
-    """Vectorized correct_pose over an (N, 6) array of poses."""
     widths = widths or frozen_widths()
     nodes = nodes if nodes is not None else node_tables(words)
     registers = config if isinstance(config, Registers) else Registers(config)

@@ -1,0 +1,332 @@
+import argparse
+import itertools
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+import geometry
+import mce_fixed as fixed
+
+# every file under tests/cases/CASE/ is written here; rerun after a change of model or widths
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+MM = geometry.UNITS_PER_MM
+
+
+def pose_line(tag, pose):
+    value = 0
+    for axis, word in enumerate(pose):
+        value |= (int(word) & 0xFFFFFFFF) << (32 * axis)
+    return f"{tag & 0xFF:02X}{value:048X}"
+
+
+def config_lines(config):
+    config.check()
+    return [f"{address:04X} {value & ((1 << width) - 1):016X}"
+            for address, value, width, _ in config.registers()]
+
+
+def map_lines(words):
+    return [f"{word:016X}" for word in words]
+
+
+def run(poses, config, words):
+    """scalar results, checked against the numpy path"""
+    results = [fixed.correct_pose(pose, config, words) for pose in poses]
+    output, off_passes, third_passes = fixed.correct_poses(np.array(poses, dtype=np.int64),
+                                                           config, words)
+    for index, (pose_out, off, third) in enumerate(results):
+        assert pose_out == tuple(int(axis) for axis in output[index]), index
+        assert (off, third) == (off_passes[index], third_passes[index]), index
+    return results
+
+
+def table_lines(poses, results):
+    return [pose_line(index, result[0]) for index, result in enumerate(results)]
+
+
+def count_lines(*result_lists):
+    off = fixed.counter_total(result[1] for results in result_lists for result in results)
+    third = fixed.counter_total(result[2] for results in result_lists for result in results)
+    return [f"{off:04X}", f"{third:04X}"]
+
+
+def maps(seed):
+    c_nodes, w_nodes = geometry.smooth_maps(np.random.default_rng(seed))
+    return geometry.map_words(c_nodes, w_nodes)
+
+
+def servo_errors(rng, stage, count):
+    """z, Rx, Ry, Rz of a stage following its setpoint: slow drifts and a little noise"""
+    time = np.arange(count)
+    errors = np.empty((count, 4), dtype=np.int64)
+    limits = (stage.z_range, stage.angle_range, stage.angle_range, stage.angle_range)
+    for axis, limit in enumerate(limits):
+        phase = rng.uniform(0, 2 * math.pi)
+        period = rng.uniform(60, 200)
+        wave = 0.6 * limit * np.sin(2 * math.pi * time / period + phase)
+        errors[:, axis] = np.round(wave + rng.normal(0, 0.05 * limit, count))
+    return np.clip(errors, -np.array(limits), np.array(limits))
+
+
+def workload_case():
+    stage = geometry.stage_geometry()
+    config = stage.config()
+    words = maps(101)
+    rng = np.random.default_rng(201)
+
+    # meander over five field columns, scanning y up and down
+    columns = (-48.0, -24.0, 0.0, 24.0, 48.0)
+    per_column = 64
+    poses = []
+    errors = servo_errors(rng, stage, len(columns) * per_column)
+    for index, x in enumerate(columns):
+        scan = np.linspace(-22.0, 22.0, per_column)
+        if index % 2:
+            scan = scan[::-1]
+        for y in scan:
+            poses.append([geometry.units(x + rng.normal(0, 0.002)), geometry.units(y)])
+    poses = [position + list(error) for position, error in zip(poses, errors)]
+
+    results = run(poses, config, words)
+    assert all(result[1] == 0 and result[2] == 0 for result in results)
+    return {"config.hex": config_lines(config), "map.hex": map_lines(words),
+            "poses.hex": [pose_line(index, pose) for index, pose in enumerate(poses)],
+            "expected.hex": table_lines(poses, results), "counts.hex": count_lines(results)}
+
+
+def plate_of_heads(config, position):
+    places, served = fixed.place_heads([position[0], position[1], 0, 0, 0, 0], config,
+                                       fixed.frozen_widths())
+    return [place[0] if place else None for place in places], served
+
+
+def clearance(config, position):
+    """distance in mm from every head's point to the nearest plate edge"""
+    nearest = math.inf
+    width = fixed.CELL_COLUMNS << config.pitch
+    height = fixed.CELL_ROWS << config.pitch
+    for head in range(fixed.HEADS):
+        px = position[0] + config.head_ox[head]
+        py = position[1] + config.head_oy[head]
+        for plate in range(fixed.PLATES):
+            dx = px - config.plate_x0[plate]
+            dy = py - config.plate_y0[plate]
+            inside_x = min(abs(dx), abs(dx - width)) if -MM < dy < height + MM else math.inf
+            inside_y = min(abs(dy), abs(dy - height)) if -MM < dx < width + MM else math.inf
+            nearest = min(nearest, inside_x, inside_y)
+    return nearest / MM
+
+
+def only_pair(plates, pair):
+    first, second = pair
+    others = [head for head in range(fixed.HEADS) if head not in pair]
+    used = [plates[head] for head in others]
+    return (plates[first] is not None and plates[first] == plates[second]
+            and None not in used and len(set(used)) == 2 and plates[first] not in used)
+
+
+def pairs_case():
+    stage = geometry.compact_geometry(geometry.PAIRS_PLATES_MM)
+    config = stage.config()
+    words = maps(102)
+    rng = np.random.default_rng(202)
+
+    # the clearest stage position for each pair, on a 1 mm grid
+    best = {}
+    for x_mm in range(-200, 201):
+        for y_mm in range(-150, 151):
+            position = (x_mm * MM, y_mm * MM)
+            plates, _ = plate_of_heads(config, position)
+            for pair in itertools.combinations(range(fixed.HEADS), 2):
+                if only_pair(plates, pair):
+                    room = clearance(config, position)
+                    if pair not in best or room > best[pair][0]:
+                        best[pair] = (room, position)
+    assert len(best) == 6, sorted(best)
+
+    poses = []
+    for pair, (room, position) in sorted(best.items()):
+        for _ in range(8):
+            jitter = rng.uniform(-room / 3, room / 3, 2) * MM
+            pose = [int(position[0] + jitter[0]), int(position[1] + jitter[1]),
+                    int(rng.integers(-stage.z_range, stage.z_range))]
+            pose += [int(value) for value in rng.integers(-stage.angle_range, stage.angle_range, 3)]
+            estimates = []
+            fixed.correct_pose(pose, config, words, estimates=estimates)
+            for estimate in estimates:
+                places, served = fixed.place_heads(estimate, config, fixed.frozen_widths())
+                assert only_pair([place[0] if place else None for place in places], pair)
+                assert all(served)
+            poses.append(pose)
+
+    results = run(poses, config, words)
+    return {"config.hex": config_lines(config), "map.hex": map_lines(words),
+            "poses.hex": [pose_line(index, pose) for index, pose in enumerate(poses)],
+            "expected.hex": table_lines(poses, results), "counts.hex": count_lines(results)}
+
+
+def aim(config, words, pose, head, target_x, target_y, lookup):
+    """move the pose until the head's point in the given pass is exactly on the target"""
+    widths = fixed.frozen_widths()
+    pose = list(pose)
+    for _ in range(40):
+        estimates = []
+        fixed.correct_pose(pose, config, words, estimates=estimates)
+        px, py = fixed.lookup_point(estimates[lookup], config, widths, head)
+        if (target_x is None or px == target_x) and (target_y is None or py == target_y):
+            return pose
+        if target_x is not None:
+            pose[0] += target_x - px
+        if target_y is not None:
+            pose[1] += target_y - py
+    raise RuntimeError(f"head {head} does not settle on ({target_x}, {target_y})")
+
+
+def edges_case():
+    stage = geometry.compact_geometry(geometry.EDGES_PLATES_MM)
+    config = stage.config()
+    words = maps(103)
+    rng = np.random.default_rng(203)
+    widths = fixed.frozen_widths()
+    pitch = 1 << config.pitch
+    half = 1 << (config.pitch - widths.frac_bits - 1)
+    width = fixed.CELL_COLUMNS * pitch
+    height = fixed.CELL_ROWS * pitch
+    poses = []
+
+    def attitude():
+        pose = [0, 0, int(rng.integers(-stage.z_range, stage.z_range))]
+        return pose + [int(value) for value in rng.integers(-stage.angle_range, stage.angle_range, 3)]
+
+    # head h over plate h at (dx, dy) from its node (0, 0), in the first and in the final pass
+    middle_x = width // 2 + 12345
+    middle_y = height // 2 + 6789
+    targets = [
+        (0, middle_y, True), (middle_x, 0, True), (0, 0, True),
+        (width, middle_y, False), (middle_x, height, False), (width, height, False),
+        (-half, middle_y, False), (-half + 1, middle_y, True),
+        (width - half, middle_y, False), (width - half - 1, middle_y, True),
+        (middle_x, height - half, False), (middle_x, height - half - 1, True),
+        (width - half - 1, height - half - 1, True),
+        (width + pitch // 2, middle_y, False), (middle_x, height + pitch // 2, False),
+        (width + 3 * pitch // 2, height + 3 * pitch // 2, False),
+        (width - pitch // 2, height - pitch // 2, True),
+    ]
+    exact = {(0, middle_y), (middle_x, 0), (width, middle_y), (middle_x, height)}
+    for head in range(fixed.HEADS):
+        plate = head
+        for dx, dy, on in targets:
+            lookups = (0, fixed.PASSES) if (dx, dy) in exact else (0,)
+            for lookup in lookups:
+                start = attitude()
+                pose = aim(config, words, start, head, config.plate_x0[plate] + dx,
+                           config.plate_y0[plate] + dy, lookup)
+                estimates = []
+                fixed.correct_pose(pose, config, words, estimates=estimates)
+                places, _ = fixed.place_heads(estimates[lookup], config, widths)
+                assert (places[head] is not None and places[head][0] == plate) == on, (head, dx, dy)
+                poses.append(pose)
+
+    # no plate at all, and head 0 alone in the gap between plates
+    for x_mm, y_mm in ((400.0, 0.0), (0.0, -300.0), (54.0, 0.0)):
+        poses.append([geometry.units(x_mm), geometry.units(y_mm)] + attitude()[2:])
+
+    # three heads on plate 0 with head 2 on plate 3, three on plate 1 with head 0 on plate 0,
+    # four on plate 0 and four on plate 2
+    groups = ((-65.0, -20.0, [0, 0, 3, 0]), (51.75, -38.0, [0, 1, 1, 1]),
+              (-65.0, -35.0, [0, 0, 0, 0]), (72.0, 31.0, [2, 2, 2, 2]))
+    for x_mm, y_mm, expected in groups:
+        for _ in range(3):
+            pose = [geometry.units(x_mm + rng.uniform(-0.1, 0.1)), geometry.units(y_mm)] + attitude()[2:]
+            estimates = []
+            fixed.correct_pose(pose, config, words, estimates=estimates)
+            for estimate in estimates:
+                places, _ = fixed.place_heads(estimate, config, widths)
+                assert [place[0] if place else None for place in places] == expected, (x_mm, places)
+            poses.append(pose)
+
+    results = run(poses, config, words)
+    assert any(result[2] for result in results) and any(result[1] for result in results)
+    return {"config.hex": config_lines(config), "map.hex": map_lines(words),
+            "poses.hex": [pose_line(index, pose) for index, pose in enumerate(poses)],
+            "expected.hex": table_lines(poses, results), "counts.hex": count_lines(results)}
+
+
+def commit_case():
+    first = geometry.stage_geometry()
+    second = geometry.second_geometry()
+    config_a = first.config()
+
+    # set b takes one bit less of row scale, so that its scales differ from set a's too
+    config_b = second.config(scale_reduction=1)
+    same = [address for (address, value_a, _, _), (_, value_b, _, _)
+            in zip(config_a.registers(), config_b.registers()) if value_a == value_b]
+    assert not same, [f"{address:04X}" for address in same]
+
+    words = maps(104)
+    poses = second.random_poses(np.random.default_rng(204), 96)
+    poses = [[int(axis) for axis in pose] for pose in poses]
+    results_a = run(poses, config_a, words)
+    results_b = run(poses, config_b, words)
+    assert all(result[1] == 0 and result[2] == 0 for result in results_a + results_b)
+    assert all(a[0] != b[0] for a, b in zip(results_a, results_b))
+    return {"config_a.hex": config_lines(config_a), "config_b.hex": config_lines(config_b),
+            "map.hex": map_lines(words),
+            "poses.hex": [pose_line(index, pose) for index, pose in enumerate(poses)],
+            "expected_a.hex": table_lines(poses, results_a),
+            "expected_b.hex": table_lines(poses, results_b),
+            "counts.hex": count_lines(results_a, results_b)}
+
+
+def mapload_case():
+    stage = geometry.stage_geometry()
+    config = stage.config()
+    words = maps(105)
+    words_b = maps(106)
+    poses = stage.random_poses(np.random.default_rng(205), 96)
+    poses = [[int(axis) for axis in pose] for pose in poses]
+    results = run(poses, config, words)
+    results_b = run(poses, config, words_b)
+    assert all(result[1] == 0 and result[2] == 0 for result in results + results_b)
+    return {"config.hex": config_lines(config), "map.hex": map_lines(words),
+            "map_b.hex": map_lines(words_b),
+            "poses.hex": [pose_line(index, pose) for index, pose in enumerate(poses)],
+            "expected.hex": table_lines(poses, results),
+            "expected_b.hex": table_lines(poses, results_b),
+            "counts.hex": count_lines(results, results_b)}
+
+
+BUILDERS = {"workload": workload_case, "pairs": pairs_case, "edges": edges_case,
+            "commit": commit_case, "mapload": mapload_case}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the bench vectors into tests/cases")
+    parser.add_argument("--check", action="store_true", help="compare with the files, write nothing")
+    parser.add_argument("cases", nargs="*", default=list(BUILDERS))
+    arguments = parser.parse_args()
+
+    stale = []
+    for name in arguments.cases:
+        files = BUILDERS[name]()
+        folder = CASES / name
+        for file_name, lines in files.items():
+            path = folder / file_name
+            text = "\n".join(lines) + "\n"
+            if arguments.check:
+                if not path.exists() or path.read_text() != text:
+                    stale.append(str(path))
+            else:
+                folder.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+        print(f"{name}: " + ", ".join(f"{file_name} {len(lines)}" for file_name, lines in files.items()))
+    if stale:
+        print("out of date: " + ", ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
