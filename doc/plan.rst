@@ -160,3 +160,35 @@ The search starts from the cheapest value of each variable that meets the constr
 The frozen widths are ``RZ_DROP`` = 1, ``FRAC_BITS`` = 6, ``ROW_FRAC`` = 0 and ``PART_DROP`` = 16, so ``CORR_WIDTH`` is 16 and ``PART_WIDTH`` is 16.
 
 The number of passes is not a search variable. Cantin, "Méthode de détermination automatique de la taille des chemins de données" (Section 3.1), optimizes iterations and widths together, but here the floating-point reference with one pass differs from its result with three by 2.0e-10 nm RMS on x, because the pose moves between passes by the correction only.
+
+Accuracy
+--------
+
+``python3 model/accuracy.py`` holds the fixed-point model to the accuracy limits of 0.15 nm RMS on x, y and z and 0.5 nrad RMS on Rx, Ry and Rz. It draws 10,000 poses uniformly over the normal travel of the stage geometry (x within 60 mm and y within 25 mm of the centre, z within 20 um, each angle within 100 urad) on a smooth random map with in-plane corrections of 15 nm RMS and vertical corrections of 10 nm RMS. It checks the numpy path of the model against the scalar path on the first 300 poses, compares every corrected pose with the floating-point reference, prints one line per axis and fails when any axis is over its limit. Its map and poses are drawn from other seeds than those of the wordlength search. With the frozen widths it gives the figures below, of which 0.072 nm and 0.289 nrad are due to rounding the output to the pose LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Axis
+     - RMS error
+     - Limit
+   * - x
+     - 0.088 nm
+     - 0.15 nm
+   * - y
+     - 0.087 nm
+     - 0.15 nm
+   * - z
+     - 0.077 nm
+     - 0.15 nm
+   * - Rx
+     - 0.364 nrad
+     - 0.5 nrad
+   * - Ry
+     - 0.314 nrad
+     - 0.5 nrad
+   * - Rz
+     - 0.355 nrad
+     - 0.5 nrad
+
+With widths far too small (``python3 model/accuracy.py --frac-bits 2 --part-drop 18``) the same test reports 0.334 nm on x and 1.845 nrad on Rx and fails. ``python3 model/selftest.py`` checks rnd and sat at their edges, the per-head outcome rules, saturation of the output, and the numpy path against the scalar path on three geometries.
