@@ -9,7 +9,8 @@ import numpy as np
 import geometry
 import mce_fixed as fixed
 
-# every file under tests/cases/CASE/ is written here; rerun after a change of model or widths
+# every file of the case folders in tests/cases is written here, so rerun this after a change
+# of the model or the widths
 CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 MM = geometry.UNITS_PER_MM
 
@@ -58,7 +59,7 @@ def maps(seed):
 
 
 def servo_errors(rng, stage, count):
-    """z, Rx, Ry, Rz of a stage following its setpoint: slow drifts and a little noise"""
+    """z, Rx, Ry and Rz of a stage following its setpoint, slow drifts with a little noise"""
     time = np.arange(count)
     errors = np.empty((count, 4), dtype=np.int64)
     limits = (stage.z_range, stage.angle_range, stage.angle_range, stage.angle_range)

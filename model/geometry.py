@@ -187,7 +187,7 @@ def smooth_field(rng, rms, correlation):
     field = np.apply_along_axis(lambda line: np.convolve(line, kernel, mode="same"), 1, field)
     field = field[margin:margin + NODE_ROWS, margin:margin + NODE_COLUMNS]
 
-    # plate flatness: a tilt and a bow on top of the local error
+    # a tilt and a bow of the plate on top of the local error
     rows, columns = np.meshgrid(np.linspace(-1, 1, NODE_ROWS), np.linspace(-1, 1, NODE_COLUMNS),
                                 indexing="ij")
     tilt = rng.standard_normal(2) * 0.5

@@ -8,7 +8,7 @@ NANORADIAN = 1e-9
 
 
 class Reference:
-    """floating-point engine: exact offsets, real fractions, unquantized solve matrices"""
+    """floating-point engine with exact offsets, real fractions and unquantized solve matrices"""
 
     def __init__(self, offsets, plates, pitch, solve3, solve6, c_nodes, w_nodes):
         self.offsets = np.asarray(offsets, dtype=float)

@@ -29,7 +29,7 @@ SMALLEST_SCALE = 16
 NAMES = ("RZ_DROP", "FRAC_BITS", "ROW_FRAC", "PART_DROP")
 
 
-# (finest, coarsest) of each variable; FRAC_BITS up to 12 keeps every PITCH legal
+# (finest, coarsest) of each variable, FRAC_BITS up to 12 keeping every PITCH legal
 def bounds(values):
     rz_drop, frac_bits, row_frac, part_drop = values
     return (
