@@ -22,7 +22,7 @@ Fixed-point datapath
 
 This section defines the engine's arithmetic bit for bit. The bit-exact model (model/mce_fixed.py) implements it, and the RTL equals the model on every input.
 
-Two operators are used throughout. For an integer *a* and *n* >= 1, rnd(*a*, *n*) divides *a* by 2^*n* and rounds to the nearest integer, ties away from zero: sign(*a*) floor((|*a*| + 2^(n-1)) / 2^n). rnd(*a*, 0) is *a*. sat(*a*, *W*) clamps *a* to the signed *W*-bit range. Every other operation is exact integer arithmetic.
+Two operators are used throughout. For an integer *a* and *n* >= 1, rnd(*a*, *n*) divides *a* by 2^*n* and rounds to the nearest integer, ties away from zero: sign(*a*) floor((abs(*a*) + 2^(n-1)) / 2^n). rnd(*a*, 0) is *a*. sat(*a*, *W*) clamps *a* to the signed *W*-bit range. Every other operation is exact integer arithmetic.
 
 The internal widths are named parameters. Their frozen values come from the wordlength search (see Wordlength search).
 
@@ -157,7 +157,7 @@ The search starts from the cheapest value of each variable that meets the constr
      - 0.382
      - 0.764
 
-The frozen widths are ``RZ_DROP`` = 1, ``FRAC_BITS`` = 6, ``ROW_FRAC`` = 0 and ``PART_DROP`` = 16, so ``CORR_WIDTH`` is 16 and ``PART_WIDTH`` is 16.
+The frozen widths are ``RZ_DROP`` = 1, ``FRAC_BITS`` = 6, ``ROW_FRAC`` = 0 and ``PART_DROP`` = 16, so ``CORR_WIDTH`` is 16 and ``PART_WIDTH`` is 17.
 
 The number of passes is not a search variable. Cantin, "Méthode de détermination automatique de la taille des chemins de données" (Section 3.1), optimizes iterations and widths together, but here the floating-point reference with one pass differs from its result with three by 2.0e-10 nm RMS on x, because the pose moves between passes by the correction only.
 

@@ -41,7 +41,7 @@ class Widths:
 
     @property
     def part_width(self):
-        return 32 + self.row_frac - self.part_drop
+        return 33 + self.row_frac - self.part_drop
 
     def values(self):
         return (self.rz_drop, self.frac_bits, self.row_frac, self.part_drop)

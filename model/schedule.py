@@ -79,6 +79,34 @@ class Table:
         self.windows.setdefault(register, []).append((write % self.period, window, owner))
 
 
+# preferred multipliers of each operation, so that every multiplier serves
+# few operand sources and a consumer mostly reads one product register
+PREFERENCE = {
+    "T_X": (0, 2, 3, 1), "T_Y": (1, 3, 2, 0),
+    "U_CT": (0, 2, 3, 1), "U_CB": (1, 3, 2, 0),
+    "V_C": (2, 3, 0, 1),
+    "S3_0": (0, 3, 1, 2), "S3_1": (1, 3, 0, 2), "S3_2": (2, 3, 0, 1),
+}
+FINAL_PREFERENCE = [(3, 2, 1, 0), (2, 3, 1, 0), (3, 2, 0, 1)]
+
+
+def bind(table, cycle, names, preference):
+    """Free multipliers for `names` in `cycle`, each by its own preference."""
+    taken = []
+    for name in names:
+        order = [m for m in preference.get(name, range(table.multipliers)) if m < table.multipliers]
+        order += [m for m in range(table.multipliers) if m not in order]
+        choice = None
+        for m in order:
+            if m not in taken and table.free("MAC%d" % m, cycle):
+                choice = m
+                break
+        if choice is None:
+            return None
+        taken.append(choice)
+    return taken
+
+
 def iterating_pass(table, start, back, tag, ops):
     """Place one iterating pass; return the cycle in which its update is valid."""
     for stage in FRONT:
@@ -88,8 +116,8 @@ def iterating_pass(table, start, back, tag, ops):
     table.take("SRAM", start + FRONT_OFFSET["A1"] + 1, tag + ".read1")
     table.take("SRAM", start + FRONT_OFFSET["A2"] + 1, tag + ".read2")
     t = start + FRONT_OFFSET["T"]
-    macs = table.mac_free(t)
-    if len(macs) < 2:
+    macs = bind(table, t, ("T_X", "T_Y"), PREFERENCE)
+    if macs is None:
         raise ValueError("no multipliers for %s.T" % tag)
     for name, m in zip(("T_X", "T_Y"), macs):
         table.take("MAC%d" % m, t, tag + "." + name)
@@ -107,8 +135,8 @@ def iterating_pass(table, start, back, tag, ops):
     ops.append((d, "D", None))
     u = start + back["U"]
     table.hold("DIF", d, start + back["DF2"], tag)
-    macs = table.mac_free(u)
-    if len(macs) < 2:
+    macs = bind(table, u, ("U_CT", "U_CB"), PREFERENCE)
+    if macs is None:
         raise ValueError("no multipliers for %s.U" % tag)
     for name, m in zip(("U_CT", "U_CB"), macs):
         table.take("MAC%d" % m, u, tag + "." + name)
@@ -121,8 +149,8 @@ def iterating_pass(table, start, back, tag, ops):
     ops.append((df2, "DF2C", None))
     v = start + back["V"]
     table.hold("DF2R", df2, v, tag)
-    macs = table.mac_free(v)
-    if not macs:
+    macs = bind(table, v, ("V_C",), PREFERENCE)
+    if macs is None:
         raise ValueError("no multiplier for %s.V" % tag)
     table.take("MAC%d" % macs[0], v, tag + ".V_C")
     table.hold("MP%d" % macs[0], v, v + 1, tag)
@@ -132,8 +160,8 @@ def iterating_pass(table, start, back, tag, ops):
     ops.append((n, "NC", None))
     s = start + back["S"]
     table.hold("CORR", n, s, tag)
-    macs = table.mac_free(s)
-    if len(macs) < 3:
+    macs = bind(table, s, ("S3_0", "S3_1", "S3_2"), PREFERENCE)
+    if macs is None:
         raise ValueError("no multipliers for %s.S" % tag)
     for row, m in zip(range(3), macs):
         table.take("MAC%d" % m, s, "%s.S3_%d" % (tag, row))
@@ -150,7 +178,7 @@ def iterating_pass(table, start, back, tag, ops):
     return sb + 1
 
 
-def final_pass(table, start, order, ops):
+def final_pass(table, start, order, ops, preference=(3, 2, 1, 0)):
     """Place the final pass with the multiplier operations taken in `order`.
 
     After the differences the final pass has registers of its own (DIFF,
@@ -166,8 +194,8 @@ def final_pass(table, start, order, ops):
     table.take("SRAM", start + FRONT_OFFSET["A1"] + 1, "F.read1")
     table.take("SRAM", start + FRONT_OFFSET["A2"] + 1, "F.read2")
     t = start
-    macs = table.mac_free(t)
-    if len(macs) < 2:
+    macs = bind(table, t, ("T_X", "T_Y"), PREFERENCE)
+    if macs is None:
         raise ValueError("no multipliers for F.T")
     for name, m in zip(("T_X", "T_Y"), macs):
         table.take("MAC%d" % m, t, "F." + name)
@@ -189,7 +217,7 @@ def final_pass(table, start, order, ops):
     def place_macs(name, count, earliest, destinations):
         cycle = earliest
         while True:
-            macs = table.mac_free(cycle)
+            macs = [m for m in preference if m < table.multipliers and table.free("MAC%d" % m, cycle)]
             ok = len(macs) >= count
             if ok:
                 for dest in destinations:
@@ -321,18 +349,46 @@ def search(multipliers, gap):
         iterations = [updates[0]] + [updates[i] - updates[i - 1] for i in (1, 2)]
         if max(iterations) > ITERATION_BOUND:
             continue
-        for order in orders():
-            table = Table(period, multipliers)
-            table.slots = dict(base.slots)
-            table.windows = {k: list(v) for k, v in base.windows.items()}
-            final_ops = []
-            try:
-                output = final_pass(table, final_start, order, final_ops)
-            except ValueError:
-                continue
-            if best is None or output < best[0]:
-                best = (output, back, order, table, ops + final_ops, iterations)
+        for preference in FINAL_PREFERENCE:
+            for order in orders():
+                table = Table(period, multipliers)
+                table.slots = dict(base.slots)
+                table.windows = {k: list(v) for k, v in base.windows.items()}
+                final_ops = []
+                try:
+                    output = final_pass(table, final_start, order, final_ops, preference)
+                except ValueError:
+                    continue
+                cost = select_cost(ops + final_ops)
+                if best is None or (output, cost) < (best[0], best[6]):
+                    best = (output, back, order, table, ops + final_ops, iterations, cost)
     return best
+
+
+def select_cost(ops):
+    """Operand select bits: each multiplier's distinct sources by width, and
+    each consumer's distinct product registers."""
+    sources = {}
+    for cycle, name, m in ops:
+        if m is None or name not in OPERANDS:
+            continue
+        for kind, value in zip("ABCK", OPERANDS[name]):
+            if value and value != "ZERO":
+                sources.setdefault((m, kind), set()).add(value)
+    width = dict(A=18, B=18, C=36, K=16)
+    cost = sum(width[kind] * len(values) for (m, kind), values in sources.items())
+    by_cycle = {}
+    for cycle, name, m in ops:
+        by_cycle.setdefault(cycle, []).append((name, m))
+    readers = {}
+    for cycle, name, m in ops:
+        if m is None and name in CONSUMERS:
+            for k, producer in enumerate(CONSUMERS[name]):
+                for nn, mm in by_cycle.get(cycle - 1, []):
+                    if nn == producer:
+                        readers.setdefault((name, k), set()).add(mm)
+    cost += sum(36 * len(v) for v in readers.values())
+    return cost
 
 
 def report():
@@ -347,14 +403,14 @@ def report():
         results[multipliers] = found
         if found:
             r, gap = found
-            print("multipliers %d: interval %d, pass gap %d, output cycle %d, iterations %s" % (multipliers, period, gap, r[0], r[5]))
+            print("multipliers %d: interval %d, pass gap %d, output cycle %d, iterations %s, select cost %d" % (multipliers, period, gap, r[0], r[5], r[6]))
         else:
             print("multipliers %d: interval %d, no table" % (multipliers, period))
     return results
 
 
 def table_text(result, gap, multipliers):
-    output, back, order, table, ops, iterations = result
+    output, back, order, table, ops, iterations, cost = result
     period = 48 // multipliers
     lines = []
     lines.append("residue " + " ".join("%3d" % r for r in range(period)))
@@ -411,7 +467,7 @@ def sv_bits(width, value):
 
 
 def write_package(result, gap, multipliers):
-    output, back, order, table, ops, iterations = result
+    output, back, order, table, ops, iterations, cost = result
     period = 48 // multipliers
     ages = (output + period) // period
     final_start = FIRST_START + 3 * gap

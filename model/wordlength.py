@@ -59,7 +59,7 @@ def step(values, index, toward_coarse):
 # bits that the widths set in the four lanes and the adder tree
 def hardware_cost(values):
     rz_drop, frac_bits, row_frac, part_drop = values
-    part_width = 32 + row_frac - part_drop
+    part_width = 33 + row_frac - part_drop
     multipliers = LANE_MULTIPLIERS * 18 * (17 + row_frac)
     arm_terms = 2 * (19 + rz_drop)
     plate_select = fixed.PLATES * ((5 + frac_bits) + (4 + frac_bits))
@@ -202,7 +202,7 @@ def write_widths(values):
         f"PART_DROP = {part_drop}\n"
         "\n"
         "CORR_WIDTH = 16 + ROW_FRAC\n"
-        "PART_WIDTH = 32 + ROW_FRAC - PART_DROP\n"
+        "PART_WIDTH = 33 + ROW_FRAC - PART_DROP\n"
     )
 
 
@@ -289,7 +289,7 @@ def plan_section(search, finest, start, curves, chosen, pass_change):
                      "angle", "Ratio"], rows)
         + f"\nThe frozen widths are ``RZ_DROP`` = {rz_drop}, ``FRAC_BITS`` = {frac_bits}, "
         f"``ROW_FRAC`` = {row_frac} and ``PART_DROP`` = {part_drop}, so ``CORR_WIDTH`` is "
-        f"{16 + row_frac} and ``PART_WIDTH`` is {32 + row_frac - part_drop}.\n\n"
+        f"{16 + row_frac} and ``PART_WIDTH`` is {33 + row_frac - part_drop}.\n\n"
         "The number of passes is not a search variable. Cantin, \"Méthode de détermination "
         "automatique de la taille des chemins de données\" (Section 3.1), optimizes iterations and "
         "widths together, but here the floating-point reference with one pass differs from its "

@@ -295,51 +295,59 @@ module mce_lane
   logic [FRAC_BITS-1:0] select_u;
   logic [FRAC_BITS-1:0] select_v;
 
+  // the point rounded to 2^-FRAC_BITS of a pitch is tested and split by
+  // masks, so no full-width shifter is needed per plate
+  logic [4:0]                     cell_shift;
+  logic signed [OFFSET_WIDTH-1:0] cell_half;
+  logic [OFFSET_WIDTH-1:0]        col_mask;
+  logic [OFFSET_WIDTH-1:0]        row_mask;
+
+  always_comb begin
+    cell_shift = (pitch[plate_set] > 5'(FRAC_BITS)) ? pitch[plate_set] - 5'(FRAC_BITS) : 5'd0;
+    cell_half = (cell_shift == 5'd0) ? '0 : (OFFSET_WIDTH'(1) <<< (cell_shift - 5'd1));
+    col_mask = ~((OFFSET_WIDTH'(1) << (cell_shift + 5'(FRAC_BITS + 5))) - 1'b1);
+    row_mask = ~((OFFSET_WIDTH'(1) << (cell_shift + 5'(FRAC_BITS + 4))) - 1'b1);
+  end
+
   always_ff @(posedge clk) begin
     if (fire[ST_PS]) begin
-      logic [4:0]                     shift;
       logic                           found;
       logic [1:0]                     plate;
-      logic [4:0]                     col;
-      logic [3:0]                     row;
-      logic [FRAC_BITS-1:0]           u;
-      logic [FRAC_BITS-1:0]           v;
+      logic [FRAC_BITS+4:0]           x_field;
+      logic [FRAC_BITS+3:0]           y_field;
       logic signed [OFFSET_WIDTH-1:0] dx;
       logic signed [OFFSET_WIDTH-1:0] dy;
-      logic signed [OFFSET_WIDTH-1:0] half;
+      logic [FRAC_BITS+4:0]           x_cell;
+      logic [FRAC_BITS+3:0]           y_cell;
       logic                           in_x;
       logic                           in_y;
 
-      shift = (pitch[plate_set] > 5'(FRAC_BITS)) ? pitch[plate_set] - 5'(FRAC_BITS) : 5'd0;
-      half = (shift == 5'd0) ? '0 : (OFFSET_WIDTH'(1) <<< (shift - 5'd1));
       found = 1'b0;
       plate = '0;
-      col = '0;
-      row = '0;
-      u = '0;
-      v = '0;
+      x_field = '0;
+      y_field = '0;
       for (int p = 3; p >= 0; p--) begin
         dx = OFFSET_WIDTH'(point_x) - OFFSET_WIDTH'(signed'(plate_x0[plate_set][p]));
         dy = OFFSET_WIDTH'(point_y) - OFFSET_WIDTH'(signed'(plate_y0[plate_set][p]));
-        dx = (dx + half - (dx[OFFSET_WIDTH-1] ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0))) >>> shift;
-        dy = (dy + half - (dy[OFFSET_WIDTH-1] ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0))) >>> shift;
-        in_x = !dx[OFFSET_WIDTH-1] && (dx[OFFSET_WIDTH-1:FRAC_BITS+5] == '0);
-        in_y = !dy[OFFSET_WIDTH-1] && (dy[OFFSET_WIDTH-1:FRAC_BITS+4] == '0) && (dy[FRAC_BITS+3:FRAC_BITS] != 4'd15);
+        dx = dx + cell_half - ((dx[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
+        dy = dy + cell_half - ((dy[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
+        x_cell = (FRAC_BITS + 5)'(dx >> cell_shift);
+        y_cell = (FRAC_BITS + 4)'(dy >> cell_shift);
+        in_x = !dx[OFFSET_WIDTH-1] && ((dx & col_mask) == '0);
+        in_y = !dy[OFFSET_WIDTH-1] && ((dy & row_mask) == '0) && (y_cell[FRAC_BITS+3:FRAC_BITS] != 4'd15);
         if (in_x && in_y) begin
           found = 1'b1;
           plate = 2'(p);
-          col = dx[FRAC_BITS+4:FRAC_BITS];
-          row = dy[FRAC_BITS+3:FRAC_BITS];
-          u = dx[FRAC_BITS-1:0];
-          v = dy[FRAC_BITS-1:0];
+          x_field = x_cell;
+          y_field = y_cell;
         end
       end
       select_on <= found;
       select_plate <= plate;
-      select_row <= row;
-      select_col <= col;
-      select_u <= u;
-      select_v <= v;
+      select_col <= x_field[FRAC_BITS+4:FRAC_BITS];
+      select_row <= y_field[FRAC_BITS+3:FRAC_BITS];
+      select_u <= x_field[FRAC_BITS-1:0];
+      select_v <= y_field[FRAC_BITS-1:0];
     end
   end
 

@@ -3,10 +3,10 @@ package mce_pkg;
 
   // frozen internal widths
   localparam int ARM_SCALE = 15;
-  localparam int RZ_DROP = 3;
-  localparam int FRAC_BITS = 10;
-  localparam int ROW_FRAC = 2;
-  localparam int PART_DROP = 8;
+  localparam int RZ_DROP = 1;
+  localparam int FRAC_BITS = 6;
+  localparam int ROW_FRAC = 0;
+  localparam int PART_DROP = 16;
 
   // derived widths
   localparam int RZ_WIDTH = 18;
