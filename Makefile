@@ -1,0 +1,90 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+# Runs repeat only with a pinned thread count, and yosys-abc hangs on a long TMPDIR.
+NUM_CORES ?= 4
+export TMPDIR := /tmp
+
+FLOW_BUILD := $(CURDIR)/build/flow
+RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/ordesa_mce/base
+STAMPS := $(FLOW_BUILD)/stamps
+
+# Arguments that change a result go into every stage's hash.
+FLOW_ARGS := NUM_CORES=$(NUM_CORES) BANK_FENCES=$(or $(BANK_FENCES),0)
+FLOW_ARGS += $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) $(FLOW_ARGS)
+
+DESIGN_FILES := $(or $(VERILOG_FILES),design.json $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + (d["inc"] or [])))' 2>/dev/null))
+SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/outline.tcl constraints/*.sdc
+FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl \
+	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/pdn.tcl flow/grid_check.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/place.tcl flow/check.tcl
+CTS_INPUTS := $(STAMPS)/place flow/cts.tcl
+ROUTE_INPUTS := $(STAMPS)/cts
+FINAL_INPUTS := $(STAMPS)/route
+
+# A stage runs again only when the content of its inputs or the flow's
+# arguments change, because a checkout or a copy moves file dates.
+# stage name, inputs, commands
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$({ sha256sum $(2); echo '$(FLOW_ARGS)'; } | sha256sum | cut -c1-32); \
+	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  start=$$(date +%s); \
+	  ( $(3) ) || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route final signoff ci-flow check-floorplan early picture clean
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),\
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=1_4_outline)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),\
+	  $(ORFS) do-floorplan && \
+	  cp $(RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.odb)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),\
+	  $(ORFS) do-place && \
+	  cp $(RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb && \
+	  cp $(RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc)
+
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(ORFS) do-cts)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS) do-route)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS) do-finish)
+
+signoff: final
+	signoff run signoff/ordesa_mce.toml
+
+# synthesis through global placement, as run on every landing
+ci-flow: floorplan
+	$(call stage,global_place,$(PLACE_INPUTS),\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check.tcl RUN_LOG_NAME_STEM=3_3_check)
+
+check-floorplan: place
+	scripts/check_floorplan $(FLOW_BUILD)/placed.odb
+
+early: place
+	signoff run signoff/ordesa_mce.toml --early $(FLOW_BUILD)/placed.odb
+
+picture: place
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_6_picture OR_ARGS=-gui
+
+clean:
+	rm -rf $(FLOW_BUILD)

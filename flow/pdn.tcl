@@ -1,0 +1,26 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: Metal1 rails under TopMetal1 straps, which are the block's
+# supply pins. TopMetal2 is left to the chip.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grid: Metal5 straps across each SRAM's Metal4 supply pins, joined to
+# the TopMetal1 straps above.
+set srams [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  [$inst getMaster] getName
+}]]
+define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
