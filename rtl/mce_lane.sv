@@ -92,11 +92,7 @@ module mce_lane
       for (int s = 0; s < STAGES; s++) begin
         fire[s] <= STAGE_FIRE[s][next_residue];
       end
-      if (STAGE_FIRE[ST_BIN][next_residue]) begin
-        bcast_set <= set_of(STAGE_AGE[ST_BIN][next_residue], next_wrap, set_by_age);
-      end else begin
-        bcast_set <= set_of(STAGE_AGE[ST_BUPD][next_residue], next_wrap, set_by_age);
-      end
+      bcast_set <= set_of(STAGE_AGE[ST_BUPD][next_residue], next_wrap, set_by_age);
       plate_set <= set_of(STAGE_AGE[ST_PS][next_residue], next_wrap, set_by_age);
     end
   end
@@ -168,12 +164,16 @@ module mce_lane
   logic signed [32:0]         next_qx;
   logic signed [32:0]         next_qy;
   logic signed [RZ_WIDTH-1:0] next_rz;
+  logic                       pose_set;
 
   always_comb begin
     logic signed [32:0] rz_rounded;
 
-    next_qx = 33'(signed'(bcast_x)) + 33'(signed'(cfg_ox[bcast_set]));
-    next_qy = 33'(signed'(bcast_y)) + 33'(signed'(cfg_oy[bcast_set]));
+    // a pose accepted in the last cycle is broadcast from the input register
+    // and is already in set_by_age, which the lookahead could not see
+    pose_set = fire[ST_BIN] ? set_by_age[0] : bcast_set;
+    next_qx = 33'(signed'(bcast_x)) + 33'(signed'(cfg_ox[pose_set]));
+    next_qy = 33'(signed'(bcast_y)) + 33'(signed'(cfg_oy[pose_set]));
     rz_rounded = round_wide(33'(signed'(bcast_rz)), RZ_DROP);
     if (rz_rounded > 33'sd131071) begin
       next_rz = 18'sd131071;

@@ -68,7 +68,7 @@ module mce_reduce
   assign bcast_rz = bcast_input ? input_pose[191:160] : update_rz;
 
   // adder tree: four lanes' rounded partials less their tie corrections
-  logic signed [2:0][SUM_WIDTH-1:0] tsum_q;
+  logic [2:0][SUM_WIDTH-1:0] tsum_q;
 
   always_ff @(posedge clk) begin
     if (tree_sum) begin
@@ -122,12 +122,14 @@ module mce_reduce
       logic signed [SUM_WIDTH-1:0]   negative;
       logic signed [SUM_WIDTH-1:0]   delta;
       logic signed [SUM_WIDTH+32:0]  difference;
+      logic signed [SUM_WIDTH-1:0]   sum;
 
       exponent = (SHIFT_WIDTH + 1)'(scale[i]) + (SHIFT_WIDTH + 1)'(ROW_FRAC - PART_DROP);
       shift = (exponent < 0) ? '0 : SHIFT_WIDTH'(exponent);
       half = (shift == '0) ? '0 : (SUM_WIDTH'(1) <<< (shift - 1'b1));
-      negative = tsum_q[i][SUM_WIDTH-1] ? SUM_WIDTH'(1) : SUM_WIDTH'(0);
-      delta = (shift == '0) ? tsum_q[i] : ((tsum_q[i] + half - negative) >>> shift);
+      sum = tsum_q[i];
+      negative = sum[SUM_WIDTH-1] ? SUM_WIDTH'(1) : SUM_WIDTH'(0);
+      delta = (shift == '0) ? sum : ((sum + half - negative) >>> shift);
       difference = (SUM_WIDTH + 33)'(signed'(pose_axis[i])) - (SUM_WIDTH + 33)'(delta);
       if (difference > (SUM_WIDTH + 33)'(32'sh7fffffff)) begin
         result[i] = 32'h7fffffff;
