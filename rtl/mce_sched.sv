@@ -190,6 +190,45 @@ module mce_sched
   assign off_plate_event = event_valid && (|lane_off);
   assign third_head_event = event_valid && (|lane_third);
 
+  // iteration and latency bounds
+  // The counters serve only these assertions, so synthesis removes them.
+  logic [AGES-1:0][4:0] since_update;
+  logic [AGES-1:0][6:0] since_accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_update <= '0;
+      since_accept <= '0;
+    end else begin
+      for (int s = 0; s < AGES; s++) begin
+        if (accept && next_slot == 3'(s)) begin
+          since_update[s] <= 5'd1;
+          since_accept[s] <= 7'd1;
+        end else begin
+          if (update_valid && update_stage[0] && update_slot == 3'(s)) begin
+            since_update[s] <= 5'd1;
+          end else if (since_update[s] != 5'd0 && since_update[s] != 5'd31) begin
+            since_update[s] <= since_update[s] + 5'd1;
+          end
+          if (since_accept[s] != 7'd0 && since_accept[s] != 7'd127) begin
+            since_accept[s] <= since_accept[s] + 7'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && update_valid && update_stage[0]) begin
+      assert (since_update[update_slot] != 5'd0 && since_update[update_slot] <= 5'd17)
+        else $error("iteration of slot %0d longer than 18 cycles", update_slot);
+    end
+    if (rst_n && update_valid && update_stage[2]) begin
+      assert (since_accept[update_slot] != 7'd0 && since_accept[update_slot] <= 7'd75)
+        else $error("pose of slot %0d longer than 76 cycles", update_slot);
+    end
+  end
+
   // map access in a cycle whose bank slot no pose can take
   assign map_grant = map_req && MAP_SLOT[residue] && !mem_stop;
 
