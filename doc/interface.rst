@@ -161,7 +161,7 @@ Correction outcome per head
 
 Each of the four heads has a lookup point computed from the current pose estimate. A head whose point lies on no plate, or that is the third or fourth head on one plate, contributes a correction of exactly zero (in-plane and vertical) in that pass. Each such pass sets a sticky status bit and increments a counter (see Registers). These cases do not occur in normal operation, but their outcome is fixed so that it can be tested.
 
-A point is on plate *p* when its cell row lies in 0 to 14 and its cell column in 0 to 31 (the plate's grid has 16 node rows and 33 node columns). The test is half-open, so a point exactly on the last node row or column of a plate is not on it. Where plates overlap, the lowest-numbered plate that holds the point is used. Up to two heads on one plate are served without any effect on the result or the latency.
+A point is on plate *p* when its cell row lies in 0 to 14 and its cell column in 0 to 31 (the plate's grid has 16 node rows and 33 node columns). The test is made on the offset from the plate's node (0, 0) rounded to 1/64 of a pitch, and is half-open, so a point that rounds onto the last node row or column of a plate is not on it, and one that rounds onto the first is. Where plates overlap, the lowest-numbered plate that holds the point is used. Up to two heads on one plate are served without any effect on the result or the latency.
 
 Register ring
 -------------
@@ -244,12 +244,12 @@ The ring has no back-pressure. The master must have at most one request outstand
 
 The node sends the first byte of its reply at most ``RING_RESPONSE`` = 24 ``ring_clk`` cycles after the last byte of the request arrived, with the clocks at their specified frequencies. ``RING_TIMEOUT`` is 64 cycles, which also covers a reply that crosses every other node of a two-engine ring.
 
-If a request for a node arrives while the node is still busy with an earlier one (a master that breaks the ordering rule), the new request is dropped without a reply and ``ring_error`` is set. Packets for other nodes are always forwarded. A packet of the wrong length (``ring_in_valid`` falling before byte 12 of a request, or staying high after it) is dropped without a reply and sets ``ring_error``; bytes up to the next low cycle of ``ring_in_valid`` are ignored. A reply packet is forwarded whatever its length.
+If a request for a node arrives while the node is still busy with an earlier one (a master that breaks the ordering rule), the new request is dropped without a reply and ``ring_error`` is set. If a packet for another node or a reply arrives while the node is sending its own reply, the packet is forwarded, the rest of the reply is not sent, and ``ring_error`` is set. Packets for other nodes are always forwarded. A packet of the wrong length (``ring_in_valid`` falling before byte 12 of a request, or staying high after it) is dropped without a reply and sets ``ring_error``; bytes up to the next low cycle of ``ring_in_valid`` are ignored. A reply packet is forwarded whatever its length.
 
 Commands and addresses
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A write stores the data field into the addressed register or map word. A read returns it. A commit (address and data ignored) makes the idle configuration set the active one.
+A write stores the data field into the addressed register or map word. A row scale below 16 is taken as 16, which the host must avoid, since the row's result is then too large by a power of two. A read returns it. A commit (address and data ignored) makes the idle configuration set the active one.
 
 .. list-table::
    :header-rows: 1
@@ -331,13 +331,13 @@ A write stores the data field into the addressed register or map word. A read re
      - write
      - 5
      - 0
-     - in-plane solve row scale, row *i* (0 to 2)
+     - in-plane solve row scale, row *i* (0 to 2), 16 to 31
    * - 0x11A0 + *i*
      - ``SCALE6``
      - write
      - 5
      - 0
-     - full solve row scale, row *i* (0 to 5)
+     - full solve row scale, row *i* (0 to 5), 16 to 31
    * - 0x2000
      - ``STATUS``
      - read, clears
@@ -397,7 +397,7 @@ Bits of a register narrower than the data field are taken from the low end of th
    * - 5
      - ``ring_error``
      - 0
-     - sticky: a request was dropped for its length or because the node was busy
+     - sticky: a request was dropped for its length or because the node was busy, or a reply was cut by a passing packet
 
 The reply to a ``STATUS`` read carries the values before the clear, while its status byte carries ``core_reset_seen`` after it.
 
@@ -436,7 +436,7 @@ Resets
 
 Each reset is asserted and released independently.
 
-``rst_n`` resets the core: it drops every pose in flight without an output, returns both configuration sets to their reset values with set 0 active, clears the counters and the core's sticky status bits, and sets ``core_reset_seen`` in the ring node. The map is kept. ``rst_n`` is sampled by ``clk``, which must run: the core enters reset within 4 ``clk`` cycles of ``rst_n`` falling and stays in reset until 4 ``clk`` cycles after it rises. ``pose_in_ready`` is low from the first cycle of that reset until the core has left it, and the first pose can be accepted in the first cycle in which ``pose_in_ready`` is high again. While the core is in reset, every request is answered with ``dropped``. A request caught by a core reset while it is being carried out is answered with ``dropped`` too. It was either done whole or not at all: a map write so answered may or may not have been written and must be repeated, and every other request's effect is undone by the reset.
+``rst_n`` resets the core: it drops every pose in flight without an output, returns both configuration sets to their reset values with set 0 active, clears the counters and the core's sticky status bits, and sets ``core_reset_seen`` in the ring node. The map is kept. ``rst_n`` is sampled by ``clk``, which must run: the core enters reset within 4 ``clk`` cycles of ``rst_n`` falling and stays in reset until 4 ``clk`` cycles after it rises. ``pose_in_ready`` is low from the first cycle of that reset until the core has left it, and the first pose can be accepted in the first cycle in which ``pose_in_ready`` is high again. While the core is in reset, every request is answered with ``dropped``. A request whose last byte arrives up to 3 ``ring_clk`` cycles after the core has left reset may also be answered with ``dropped``, since the ring node sees the core's reset state through a synchroniser. A request caught by a core reset while it is being carried out is answered with ``dropped`` too. It was either done whole or not at all: a map write so answered may or may not have been written and must be repeated, and every other request's effect is undone by the reset.
 
 ``ring_rst_n`` resets the ring node: it returns to idle, drops any packet in progress, sets ``core_reset_seen`` and clears ``ring_error``. The core keeps running and poses are not disturbed. A request caught by a ring reset is done whole or not at all, and gets no reply. ``ring_out_valid`` is low while the node is in reset. After ``ring_rst_n`` rises the node ignores ``ring_in`` until it has sampled ``ring_in_valid`` low, so it never starts in the middle of a packet. The first packet may begin at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises; a packet that begins earlier is ignored whole.
 

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. A second review of the plan later added five cases (C1 to C5), and the design work itself found the last rows (D1 to D5). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=...``); checks of the flow and sign-off are named by their script or check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A ring reset clears the held address and data while the core's synchroniser already holds the request, so the core writes zero to address zero; the mirror case forwards a reset read-data register as data.
+     - high
+     - Only the request, acknowledge and state registers of the crossing are reset. The held request in the ring node and the held response in the core have no reset, so a transfer caught by either reset completes whole or not at all.
+     - ``test=reset_write`` and ``test=reset_read`` (each reset in every ring cycle of a write and of a read, word written and data read checked); the unit bench tests/unit/ring_regs.sh
+   * - R2
+     - An asynchronous core reset lands inside the SRAM's setup or hold window during a map write and corrupts a word.
+     - medium
+     - Registers that drive SRAM pins have no reset. The core reset is synchronised on assertion too: ``mem_stop`` clears the enables at a clock edge one cycle before ``core_rst_n`` resets the rest (see C1).
+     - ``test=reset_map`` (core reset during a map load, whole map read back); scripts/check_floorplan (no flip-flop driving an SRAM pin has its reset on a reset net)
+   * - R3
+     - A containment test on high bits accepts cell row 15, which reads row 16 and wraps to row 0 of the even bank.
+     - medium
+     - Explicit compares: on a plate when the cell row is 0 to 14 and the column 0 to 31, half-open, so a point on the last node row or column is not on the plate.
+     - ``test=edges`` (beyond the last row and column, on both edge lines, both sides of the rounding ties, bit-exact against the model)
+   * - R4
+     - A core reset between two ring writes wipes the set being loaded unnoticed, and a later commit activates a half-reset set.
+     - medium
+     - Sticky ``core_reset_seen`` in the ring node, cleared by a ``STATUS`` read; a commit is refused while it is set.
+     - ``test=reset_commit``
+   * - R5
+     - A write to the set still in use after a commit would stall a ring without back-pressure.
+     - medium
+     - The write is refused at once and flagged; ``STATUS.idle_free`` says when the set may be written.
+     - ``test=ring``
+   * - R6
+     - The 76-cycle bound had no margin and was exceeded in one count.
+     - high
+     - The final subtraction loads the output register directly. With four multipliers per lane the schedule search places the output at cycle 74.
+     - ``test=isolated`` (exact output cycle); ``FIGURE latency_cycles`` of ``test=workload``; the scheduler's latency assertion
+   * - R7
+     - The SRAM rows did not fit the stated core, and the cell area was too low.
+     - high
+     - The outline is derived from the synthesised area at 46% utilization and 4.5:1 (see the specification's floorplan). SRAMs in a row stand about 10 um apart with the halo on the pin edge only.
+     - cell count and area by unit at synthesis; scripts/check_floorplan (window widths, pin pitch, macro spacing)
+   * - R8
+     - The 4.5:1 ratio was applied to the core, not the die.
+     - medium
+     - The die is sized at 4.5:1 and the core derived from it.
+     - scripts/check_floorplan (die ratio within 0.5%)
+   * - R9
+     - An 18-cycle assertion on every pass fires on the final pass.
+     - medium
+     - The 18-cycle bound applies to each iteration (accepted pose to first update, update to update); the final pass is bounded by the total.
+     - assertions in mce_sched (iteration and total); ``test=isolated``
+   * - R10
+     - Two multipliers per lane cannot meet the 76-cycle bound.
+     - medium
+     - The schedule search records 2, 3 and 4 multipliers. With this stage plan (SRAM pin registers, separate lookup and plate-select stages) 2 and 3 give no table and 4 gives cycle 74, so ``LANE_MULTIPLIERS`` is 4.
+     - ``python3 model/schedule.py``; the specification's reservation table
+   * - R11
+     - The final pass as one chain cannot finish by cycle 75.
+     - high
+     - The final pass runs the in-plane and vertical chains staggered, with registers of its own after the differences, and the search places both.
+     - the reservation table; ``test=isolated``
+   * - R12
+     - Two poses write the pose update register in the same cycle.
+     - medium
+     - The input stage has its own register and broadcast path; the schedule generator books every single-instance resource (multipliers, bank slots, each lane register's lifetime, the update register, the tree and the subtractors) and rejects a table that uses one twice in a residue.
+     - ``test=workload`` (every output of a full-rate stream bit-exact); model/schedule.py
+   * - R13
+     - The slot-1 word is lost when two heads share a plate.
+     - medium
+     - Slot-1 data crosses in the cycle after its read and slot-2 data in the next; each lane captures the slot it was given.
+     - ``test=pairs`` (every pair of heads on one plate, bit-exact)
+   * - R14
+     - Row scales, plate origins and pitch were single copies, so a write before a commit changes poses in flight.
+     - medium
+     - Every configuration value is held in two sets, and a pose takes its set with it to every stage.
+     - ``test=ring`` (every field of the idle set written during a stream, no output changes before the commit, all outputs after it use the new set)
+   * - C1
+     - An asynchronous core reset clears the scheduler while a map write is being issued, so A_WEN may sample 1 while address bits already change.
+     - high
+     - Already handled: the assertion of ``rst_n`` is synchronised by flip-flops without reset, ``mem_stop`` clears the pin enables at a clock edge while the upstream logic still runs, and the core is reset one cycle later.
+     - ``test=reset_map``; scripts/check_floorplan
+   * - C2
+     - Two identical engines on the ring match the same fixed node address.
+     - high
+     - Already handled: nodes are addressed by position. The request header carries a hop count, each node forwards a non-zero count decremented and takes a zero.
+     - every bench run (the bench places a node of its own after the design on the ring); the unit bench
+   * - C3
+     - A reply meets a request passing through to the next node and one of them is lost.
+     - medium
+     - Already handled: the master keeps one request outstanding on the whole ring. A node that breaks the rule sees its reply cut in favour of the passing packet and sets ``ring_error``.
+     - ``test=ring``; the unit bench
+   * - C4
+     - A ring reset clears the sticky core-reset bit, so a partly cleared set can be committed.
+     - medium
+     - Already handled: ``core_reset_seen`` is set by a ring reset too.
+     - ``test=reset_commit`` (core reset then ring reset during a set load, commit refused)
+   * - C5
+     - After a ring reset the node decodes a packet from its middle.
+     - medium
+     - Already handled: ``ring_in_valid`` frames every packet, and after reset the node ignores input until it has sampled it low. The first packet may begin at the third ``ring_clk`` edge after release.
+     - ``test=reset`` (a packet started in the first cycle after the reset and at the first usable cycle)
+   * - D1
+     - The lane looked up the configuration set of each stage one cycle ahead from the scheduler's record by age, which does not yet hold a pose accepted in that cycle, so the first pass of every pose used set 0's head offsets. Later passes converged, so only poses at plate edges differed.
+     - high
+     - The broadcast stage takes the set of a newly accepted pose from the record in its own cycle.
+     - ``test=edges``
+   * - D2
+     - The tree sum was a part-select of a signed packed array, which is unsigned, so its rounding shift was logical and negative corrections were off by a power of two.
+     - high
+     - The sum is copied into a signed variable before the shift.
+     - ``test=workload``
+   * - D3
+     - Row scales below ``PART_DROP`` - ``ROW_FRAC`` (16) are clamped to a shift of zero without any error, so a host that uses them mis-scales a row.
+     - low
+     - None in hardware: the interface states the legal range of the row scales, and the wordlength search keeps ``PART_DROP`` within it.
+     - review only
+   * - D4
+     - The synthesised size is about three times the planned 32,000 cells, because the lanes need four multiply-add units, full-rate operand selects, two configuration sets and a register for every stage of a 16-cycle iteration.
+     - medium
+     - The planned size in the specification is corrected to the synthesised count; nothing was cut and nothing added. Operand selects were narrowed by binding each operation to a preferred multiplier, and plate select tests by masks instead of full shifters.
+     - cell count by unit in the specification and runs/
+   * - D5
+     - ``LANE_MULTIPLIERS`` = 3, the planned value, has no table that meets 76 cycles with SRAM pin registers.
+     - medium
+     - Four multipliers per lane, with a 12-cycle frame. The throughput goal (24 cycles per pose or better) and the multiplier-cycle goal (48) both hold.
+     - ``python3 model/schedule.py``; ``FIGURE cycles_per_pose``
