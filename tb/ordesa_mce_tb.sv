@@ -414,6 +414,60 @@ module ordesa_mce_tb;
     read_counts({folder, "counts.hex"});
   endtask
 
+  // map words within reach of a case's lookup points, on every plate that may hold them
+  bit touched [MAP_WORDS];
+
+  function automatic void clear_touched();
+    for (int i = 0; i < MAP_WORDS; i++) begin
+      touched[i] = 1'b0;
+    end
+  endfunction
+
+  function automatic void mark_touched(int which);
+    logic [63:0] values [CONFIG_REGISTERS];
+    logic signed [31:0] x;
+    logic signed [31:0] y;
+    logic signed [31:0] rz;
+    real px;
+    real py;
+    real pitch;
+    real margin;
+    real row_fraction;
+    real column_fraction;
+    int row;
+    int column;
+
+    for (int i = 0; i < CONFIG_REGISTERS; i++) begin
+      values[i] = which == 0 ? config_first[i] : config_second[i];
+    end
+    pitch = real'(64'd1 << values[84][4:0]);
+
+    // a pass moves a point by far less than this, and plate select rounds to a finer step
+    margin = 524288.0 / pitch;
+    for (int i = 0; i < case_count; i++) begin
+      x = case_poses[i][31:0];
+      y = case_poses[i][63:32];
+      rz = case_poses[i][191:160];
+      for (int head = 0; head < 4; head++) begin
+        px = real'(x) + real'(signed'(values[19 * head][31:0])) + real'(rz) * real'(signed'(values[19 * head + 2][15:0])) / 32768.0;
+        py = real'(y) + real'(signed'(values[19 * head + 1][31:0])) + real'(rz) * real'(signed'(values[19 * head + 3][15:0])) / 32768.0;
+        for (int plate = 0; plate < 4; plate++) begin
+          row = int'($floor((py - real'(signed'(values[77 + 2 * plate][31:0]))) / pitch));
+          column = int'($floor((px - real'(signed'(values[76 + 2 * plate][31:0]))) / pitch));
+          row_fraction = (py - real'(signed'(values[77 + 2 * plate][31:0]))) / pitch - real'(row);
+          column_fraction = (px - real'(signed'(values[76 + 2 * plate][31:0]))) / pitch - real'(column);
+          for (int r = row - (row_fraction < margin ? 1 : 0); r <= row + (row_fraction > 1.0 - margin ? 2 : 1); r++) begin
+            for (int k = column - (column_fraction < margin ? 1 : 0); k <= column + (column_fraction > 1.0 - margin ? 1 : 0); k++) begin
+              if (r >= 0 && r < 16 && k >= 0 && k < 32) begin
+                touched[512 * plate + 32 * r + k] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
   // models of the engine's state
   logic [63:0] map_model [MAP_WORDS];
   logic [63:0] map_other [MAP_WORDS];
@@ -1418,13 +1472,13 @@ module ordesa_mce_tb;
     end
   endfunction
 
-  // map writes: every word, or only those that differ from the bench's model
-  task automatic load_map(input int which, input bit only_changes);
+  // map writes: every word, or those within the poses' reach that differ from the bench's model
+  task automatic load_map(input int which, input bit only_touched);
     logic [63:0] word;
     logic [7:0] outcome;
     for (int address = 0; address < MAP_WORDS; address++) begin
       word = which == MAP_FIRST ? map_first[address] : map_second[address];
-      if (only_changes && map_known[address] && !map_either[address] && map_model[address] === word) begin
+      if (only_touched && (!touched[address] || (map_known[address] && !map_either[address] && map_model[address] === word))) begin
         continue;
       end
       reg_write(16'(address), word, outcome);
@@ -1489,6 +1543,7 @@ module ordesa_mce_tb;
     core_rise_cycle = cycle;
     if (core_phase == PHASE_OFF) begin
       core_phase = PHASE_HELD;
+      pose_judging = 1'b1;
     end
   endfunction
 
@@ -1633,10 +1688,21 @@ module ordesa_mce_tb;
   endtask
 
   task automatic load_case_and_commit(input bit garbage);
+    clear_touched();
+    mark_touched(0);
     load_map(MAP_FIRST, 1'b1);
     map_state = MAP_FIRST;
     load_config(CONTENT_FIRST, garbage);
     commit_expecting(DONE);
+  endtask
+
+  // whole-map transfers run with the core clock slowed, which changes nothing at the ports but the run time
+  real run_period = NOMINAL_CLK_NS;
+
+  task automatic set_clock(input real period);
+    step_clk(1);
+    clk_period = period;
+    step_clk(2);
   endtask
 
   task automatic test_workload();
@@ -1693,7 +1759,7 @@ module ordesa_mce_tb;
         end
         1: step_clk(random_range(1, LATENCY + 8));
         2: step_clk(random_range(1, 2 * ii));
-        default: ;
+        default: step_clk(1);
       endcase
       offer_cycle = cycle + 1;
       empty = offer_cycle > last_due;
@@ -1892,9 +1958,7 @@ module ordesa_mce_tb;
     logic [7:0] outcome;
     int index;
     int polls;
-    real run_period;
 
-    run_period = clk_period;
     folder = "tests/cases/commit/";
     read_poses({folder, "poses.hex"});
     read_table({folder, "expected_a.hex"}, 0);
@@ -1902,21 +1966,24 @@ module ordesa_mce_tb;
     read_map({folder, "map.hex"}, 0);
     read_config_file({folder, "config_a.hex"}, 0);
     read_config_file({folder, "config_b.hex"}, 1);
-    case_has_counts = 1'b0;
+    read_counts({folder, "counts.hex"});
     start_run();
-    load_map(MAP_FIRST, 1'b0);
+    clear_touched();
+    mark_touched(0);
+    mark_touched(1);
+    load_map(MAP_FIRST, 1'b1);
     map_state = MAP_FIRST;
     load_config(CONTENT_FIRST, 1'b1);
     commit_expecting(DONE);
 
-    // every field of the idle set written during a stream changes no output previous the commit
+    // every field of the idle set written during a stream changes no output before the commit
     case_index = 0;
     start_stream(SOURCE_CASE, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
     step_clk(random_range(100, 300));
     load_config(CONTENT_SECOND, 1'b1);
     commit_expecting(DONE);
 
-    // a write to the set just left, at once, is refused while its poses are in flight
+    // a write to the set just left, at once
     index = random_range(0, CONFIG_REGISTERS - 1);
     reg_write(config_address(index), config_first[index], outcome);
     note($sformatf("a write right after the commit at %0.3f ns per core cycle: %s", clk_period, outcome_name(outcome)));
@@ -1924,8 +1991,7 @@ module ordesa_mce_tb;
     step_clk(2 * LATENCY);
 
     // with the core clock slowed, the old set's poses are still in flight when the write arrives
-    clk_period = 64.0;
-    step_clk(4);
+    set_clock(64.0);
     commit_expecting(DONE);
     index = random_range(0, CONFIG_REGISTERS - 1);
     reg_write(config_address(index), config_second[index], outcome);
@@ -1945,8 +2011,7 @@ module ordesa_mce_tb;
     if (outcome != DONE) begin
       fail($sformatf("a write after idle_free rose was %s", outcome_name(outcome)));
     end
-    clk_period = run_period;
-    step_clk(8);
+    set_clock(run_period);
 
     ring_protocol_checks();
 
@@ -1963,10 +2028,18 @@ module ordesa_mce_tb;
     read_map({folder, "map.hex"}, 0);
     read_map({folder, "map_b.hex"}, 1);
     read_config_file({folder, "config.hex"}, 0);
+    read_counts({folder, "counts.hex"});
     set_content[0] = CONTENT_MIXED;
     set_content[1] = CONTENT_MIXED;
     map_second_table = 1'b1;
-    load_case_and_commit(1'b0);
+    set_clock(40.0);
+    load_map(MAP_FIRST, 1'b0);
+    map_state = MAP_FIRST;
+    load_config(CONTENT_FIRST, 1'b0);
+    commit_expecting(DONE);
+    set_clock(run_period);
+    clear_touched();
+    mark_touched(0);
     case_index = 0;
     start_stream(SOURCE_CASE, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
     step_clk(random_range(100, 300));
@@ -1976,7 +2049,10 @@ module ordesa_mce_tb;
     end
     load_map(MAP_SECOND, 1'b1);
     map_state = MAP_SECOND;
+    step_clk(case_count * ii + LATENCY);
+    set_clock(40.0);
     read_map_back();
+    set_clock(run_period);
     stop_poses();
     read_status(value, outcome);
     check_counters();
@@ -2098,6 +2174,7 @@ module ordesa_mce_tb;
     for (int i = 0; i < MAP_WORDS; i++) begin
       map_second[i] = random64();
     end
+    set_clock(20.0);
     start_stream(SOURCE_RANDOM, 64'h7FFF_FFFF, DRIVE_RANDOM, 30);
     loading = 1'b1;
     fork
@@ -2121,7 +2198,9 @@ module ordesa_mce_tb;
     join
     wait_ring(4);
     read_status(value, outcome);
+    set_clock(40.0);
     read_map_back();
+    set_clock(run_period);
     stop_poses();
     check_counters();
     read_status(value, outcome);
@@ -2326,6 +2405,10 @@ module ordesa_mce_tb;
     if ($value$plusargs("period_ns=%f", period)) begin
       clk_period = period;
     end
+    run_period = clk_period;
+    if ($value$plusargs("watchdog_us=%f", period)) begin
+      watchdog_ns = period * 1000.0;
+    end
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     repeat (4) begin
       void'(random32());
@@ -2347,7 +2430,8 @@ module ordesa_mce_tb;
       end
       begin
         #(watchdog_ns);
-        fail("watchdog: the run did not end in time");
+        fail($sformatf("watchdog: the run did not end in time (core phase %0d, drive %0d, %0d poses to send, %0d in flight, ring request pending %0d)",
+                       core_phase, drive_mode, poses_left, flight.size(), op_pending));
         finish_run();
       end
     join_none
