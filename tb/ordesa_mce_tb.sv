@@ -170,6 +170,7 @@ module ordesa_mce_tb;
   bit finished = 1'b0;
   logic [63:0] random_state = 64'h0;
   int lane_multipliers = 3;
+  bit trace = 1'b0;
   int ii = 16;
 
   function automatic logic [31:0] random32();
@@ -468,6 +469,16 @@ module ordesa_mce_tb;
     end
   endfunction
 
+  // a map word that no pose of the case reads, for ring tests during traffic
+  function automatic logic [15:0] untouched_word();
+    int address;
+    address = random_range(0, MAP_WORDS - 1);
+    while (touched[address]) begin
+      address = (address + 1) % MAP_WORDS;
+    end
+    return 16'(address);
+  endfunction
+
   // models of the engine's state
   logic [63:0] map_model [MAP_WORDS];
   logic [63:0] map_other [MAP_WORDS];
@@ -761,6 +772,9 @@ module ordesa_mce_tb;
       entry = flight.pop_front();
       if (pose_out_valid) begin
         outputs_checked++;
+        if (trace) begin
+          $display("TRACE output tag 0x%02h line %0d accepted %0d check %0d", entry.tag, entry.index + 1, entry.accept, entry.check);
+        end
         max_latency = max_of(max_latency, cycle - entry.accept);
         if (pose_out_tag !== entry.tag) begin
           fail($sformatf("pose_out_tag 0x%0h, expected 0x%0h (pose accepted in cycle %0d)", pose_out_tag, entry.tag, entry.accept));
@@ -1086,6 +1100,15 @@ module ordesa_mce_tb;
     end
   endtask
 
+  function automatic string packet_text_of(transfer_t transfer);
+    string text;
+    text = "";
+    for (int i = 0; i < transfer.length && i < PACKET_BYTES; i++) begin
+      text = {text, $sformatf(" %02h", transfer.bytes[i])};
+    end
+    return text;
+  endfunction
+
   function automatic bit reply_well_formed(transfer_t transfer, logic [7:0] command);
     logic [7:0] outcome;
     if (!transfer.got) begin
@@ -1338,6 +1361,10 @@ module ordesa_mce_tb;
       OP_COMMIT: commit_check(op_transfer, op_ok);
       default: ;
     endcase
+    if (trace) begin
+      $display("TRACE ring request %0d hop %0d command 0x%02h address 0x%04h data 0x%016h, core cycles %0d to %0d, reply%s",
+               op_kind, op_hop, op_command, op_address, op_data, op_transfer.core_first, op_transfer.core_reply, packet_text_of(op_transfer));
+    end
     op_pending = 1'b0;
   end
 
@@ -1462,7 +1489,7 @@ module ordesa_mce_tb;
       end else if (i == 84) begin
         config_offplate[i] = 64'd20;
       end else if (i >= 85) begin
-        config_offplate[i] = 64'(random32() % 16);
+        config_offplate[i] = 64'(16 + random32() % 16);
       end else if (i % 19 < 2) begin
         config_offplate[i] = 64'(signed'(random32()) >>> 6);
       end else begin
@@ -1869,7 +1896,7 @@ module ordesa_mce_tb;
     end
 
     // requests for nodes beyond the ring return to the master, and the engine acts on none
-    word_x = 16'(random_range(0, MAP_WORDS - 1));
+    word_x = untouched_word();
     reg_write(word_x, random64(), outcome);
     transact(2, WRITE, word_x, ~map_model[word_x], 0, 12, transfer);
     if (!transfer.got) begin
@@ -1917,7 +1944,10 @@ module ordesa_mce_tb;
     read_status(status_value, outcome);
 
     // a second request while the engine is still busy with the first
-    word_y = word_x ^ 16'h0155;
+    word_y = untouched_word();
+    while (word_y == word_x) begin
+      word_y = untouched_word();
+    end
     reg_write(word_y, random64(), outcome);
     received.delete();
     node.seen.delete();
@@ -2406,6 +2436,7 @@ module ordesa_mce_tb;
       clk_period = period;
     end
     run_period = clk_period;
+    trace = $test$plusargs("trace");
     if ($value$plusargs("watchdog_us=%f", period)) begin
       watchdog_ns = period * 1000.0;
     end
