@@ -84,7 +84,7 @@ early: place
 	signoff run signoff/ordesa_mce.toml --early $(FLOW_BUILD)/placed.odb
 
 picture: place
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_6_picture OR_ARGS=-gui
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_6_picture
 
 clean:
 	rm -rf $(FLOW_BUILD)

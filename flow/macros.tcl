@@ -41,16 +41,16 @@ foreach plate {0 1 2 3} {
   set x [expr {$x + $sram_width + ($plate == 2 ? $window : $gap)}]
 }
 
-# halo on the pin edge
+# Halo on the pin edge. An instance halo is one box, which can't hold the
+# bottom alone, so it is set on both edges. The outer one lies beyond the core.
 set halo 40.0
 foreach {key inst} [array get bank] {
   $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst 0 [expr {round($halo * $dbu)}] 0 [expr {round($halo * $dbu)}]
   set box [$inst getBBox]
   if {[$inst getOrient] eq "R0"} {
-    odb::dbBox_create $inst 0 [expr {round($halo * $dbu)}] 0 0
     set keepout [list [$box xMin] [expr {[$box yMin] - round($halo * $dbu)}] [$box xMax] [$box yMin]]
   } else {
-    odb::dbBox_create $inst 0 0 0 [expr {round($halo * $dbu)}]
     set keepout [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + round($halo * $dbu)}]]
   }
   odb::dbBlockage_create $block {*}$keepout

@@ -1,15 +1,7 @@
-# placement and congestion pictures of the placed block
+# picture of the placed block, drawn by KLayout from a DEF
 read_db $::env(RESULTS_DIR)/3_place.odb
-gui::fit
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Layers/Metal4" visible true
-gui::set_display_controls "Layers/Metal3" visible true
-set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-set resolution [expr {$width / 2400.0}]
-save_image -resolution $resolution $::env(FLOW_BUILD)/placed.png
-
-gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
-save_image -resolution $resolution $::env(FLOW_BUILD)/congestion.png
+write_def $::env(FLOW_BUILD)/placed.def
+set ::env(PICTURE_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(PICTURE_DEF) $::env(FLOW_BUILD)/placed.def
+set ::env(PICTURE_PNG) $::env(FLOW_BUILD)/placed.png
+exec klayout -zz -r [file dirname [info script]]/picture.py

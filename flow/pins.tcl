@@ -34,9 +34,9 @@ proc place_edge {names layer edge from to track die_height} {
   set position $start
   foreach name $names {
     switch $edge {
-      north { place_pin -pin_name $name -layer $layer -location [list $position $die_height] -pin_size {0.2 1.0} }
-      south { place_pin -pin_name $name -layer $layer -location [list $position 0] -pin_size {0.2 1.0} }
-      west { place_pin -pin_name $name -layer $layer -location [list 0 $position] -pin_size {1.0 0.2} }
+      north { place_pin -pin_name $name -layer $layer -location [list $position [expr {$die_height - 0.5}]] -pin_size {0.2 1.0} }
+      south { place_pin -pin_name $name -layer $layer -location [list $position 0.5] -pin_size {0.2 1.0} }
+      west { place_pin -pin_name $name -layer $layer -location [list 0.5 $position] -pin_size {1.0 0.2} }
     }
     set position [expr {$position + $pitch}]
   }
@@ -45,7 +45,9 @@ proc place_edge {names layer edge from to track die_height} {
 }
 
 # The windows are what four SRAMs and two 10 um gaps leave of the core width,
-# as flow/macros.tcl places them. Pins keep 20 um from the SRAMs.
+# as flow/macros.tcl places them. Pins keep 20 um from the SRAMs and from the
+# middle of the die, since pose in belongs to the west half and pose out to
+# the east half.
 set sram_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getWidth] / double($dbu)}]
 set window [expr {$core_width - 4 * $sram_width - 2 * 10.0}]
 set north_window [expr {$core_left + $sram_width}]
@@ -54,11 +56,12 @@ set south_window [expr {$core_left + 3 * $sram_width + 2 * 10.0}]
 # pose input, north window
 set pose_in [concat [ports_matching pose_in_valid] [ports_matching pose_in_ready] \
   [ports_matching pose_in_tag*] [ports_matching pose_in_data*]]
-place_edge $pose_in Metal4 north [expr {$north_window + 20}] [expr {$north_window + $window - 20}] 0.48 $die_height
+set half_width [expr {$die_width / 2.0}]
+place_edge $pose_in Metal4 north [expr {$north_window + 20}] [expr {min($north_window + $window, $half_width) - 20}] 0.48 $die_height
 
 # pose output, south window
 set pose_out [concat [ports_matching pose_out_valid] [ports_matching pose_out_tag*] [ports_matching pose_out_data*]]
-place_edge $pose_out Metal4 south [expr {$south_window + 20}] [expr {$south_window + $window - 20}] 0.48 $die_height
+place_edge $pose_out Metal4 south [expr {max($south_window, $half_width) + 20}] [expr {$south_window + $window - 20}] 0.48 $die_height
 
 # Ring, clocks, resets and scan on the west edge, clocks in the middle,
 # between the SRAM rows.
