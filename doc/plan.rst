@@ -192,3 +192,361 @@ Accuracy
      - 0.5 nrad
 
 With widths far too small (``python3 model/accuracy.py --frac-bits 2 --part-drop 18``) the same test reports 0.334 nm on x and 1.845 nrad on Rx and fails. ``python3 model/selftest.py`` checks rnd and sat at their edges, the per-head outcome rules, saturation of the output, and the numpy path against the scalar path on three geometries.
+
+Schedule
+--------
+
+The engine works in frames of ``INTERVAL`` = 12 cycles, 48 divided by ``LANE_MULTIPLIERS`` = 4. A pose is accepted only in the first cycle of a frame (residue 0). While the engine holds no pose the residue counter stays at 0, so an isolated pose is accepted at once and starts a frame. Every operation of a pose takes place at a fixed cycle after its acceptance, so the same operation of every pose falls in the same residue, and a static modulo reservation table shares the multipliers, the banks and every register among the poses in flight. Up to seven poses are in flight, since the output comes in the seventh frame.
+
+Each lane has four single-cycle multiply-add units (16 by 18 bits plus a 35-bit addend). An operation's operands are selected by residue. The model's generator (``python3 model/schedule.py --write``) searches the table and writes it into rtl/mce_sched_pkg.sv and tests/cases/schedule.txt. The generator books every resource that a pass holds for a cycle: each multiplier, the lookup, plate-select, address, difference, row, narrowing, tree and subtract stages, the bank read cycles, the broadcast and update registers, and the lifetime of every lane register from its write to its last read. It rejects a table in which any of these is used twice in one residue.
+
+An iterating pass starts in the cycle in which its pose is in the lanes' pose register and runs as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of the pass
+     - Stage
+   * - 0
+     - transform multiplies (Rz times the two arm coefficients)
+   * - 1
+     - lookup point (pose plus head offset plus rounded rotation term)
+   * - 2
+     - plate select (four plates at once, rounded offset, masks)
+   * - 3
+     - slot-1 address into the bank pin registers; lanes compute their slot
+   * - 4
+     - slot-2 address; the SRAM samples the slot-1 address at the end of the cycle
+   * - 5
+     - slot-1 data from the SRAM into the bank output registers
+   * - 6
+     - slot-1 data across the crossbar into the lanes' cell registers
+   * - 7
+     - slot-2 data across the crossbar
+   * - 8
+     - node differences
+   * - 9
+     - u multiply-adds (the two row values)
+   * - 10
+     - row rounding and row difference
+   * - 11
+     - v multiply-add
+   * - 12
+     - rounding and narrowing of the correction
+   * - 13
+     - solve multiplies into the lane partial registers
+   * - 14
+     - partials across the block into the adder tree, rounded and summed
+   * - 15
+     - scale, round and subtract from the stored input pose into the update register
+   * - 16
+     - broadcast of the update to the lanes
+
+The input register is loaded in the accepting cycle (cycle 0) and broadcast in cycle 1, so pass 0 starts in cycle 2 and the passes start 17 cycles apart, in cycles 2, 19, 36 and 53. The updates are in the update register in cycles 18, 35 and 52, so each iteration takes 18, 17 and 17 cycles against the bound of 18. The passes' bank reads fall in residues 6 and 7, 11 and 0, 4 and 5, and 9 and 10, so both read slots of every pass are reserved and no lookup waits. Residues 1, 2, 3 and 8 carry map reads and writes from the ring.
+
+The final pass uses the same front end. After the differences it interpolates the in-plane and the vertical map as two staggered chains, in registers of its own, and spreads its 12 solve products over the free multiplier slots, accumulating the vertical product of each row onto the in-plane one. The tree and the subtractors then take rows x, y and z, and one cycle later Rx, Ry and Rz, whose subtraction loads the output register directly. The output is valid in cycle 74.
+
+.. list-table:: Reservation table (P0 to P2 iterating passes, F final pass)
+   :header-rows: 1
+
+   * - Unit
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - MAC0
+     - P2
+     - P2
+     - P0
+     - P0
+     - P1
+     - F
+     - F
+     - P1
+     - P1
+     - P2
+     - F
+     - P0
+   * - MAC1
+     - P2
+     - P2
+     - P0
+     - P0
+     - P1
+     - F
+     - F
+     - P1
+     - P1
+     - P2
+     - F
+     - P0
+   * - MAC2
+     - 
+     - P0
+     - F
+     - P0
+     - F
+     - F
+     - P1
+     - F
+     - P1
+     - F
+     - F
+     - P2
+   * - MAC3
+     - 
+     - P2
+     - F
+     - 
+     - 
+     - F
+     - F
+     - F
+     - F
+     - F
+     - F
+     - F
+   * - LK
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - F
+     - 
+     - P1
+     - 
+     - 
+     - 
+   * - PS
+     - 
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - F
+     - 
+     - P1
+     - 
+     - 
+   * - A1
+     - 
+     - 
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - F
+     - 
+     - P1
+     - 
+   * - A2
+     - 
+     - 
+     - 
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - F
+     - 
+     - P1
+   * - SRAM
+     - P1
+     - 
+     - 
+     - 
+     - P2
+     - P2
+     - P0
+     - P0
+     - 
+     - F
+     - F
+     - P1
+   * - X1
+     - 
+     - P1
+     - 
+     - 
+     - 
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - F
+   * - X2
+     - F
+     - 
+     - P1
+     - 
+     - 
+     - 
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+   * - D
+     - 
+     - F
+     - 
+     - P1
+     - 
+     - 
+     - 
+     - 
+     - P2
+     - 
+     - P0
+     - 
+   * - DF2
+     - P0
+     - 
+     - 
+     - 
+     - 
+     - P1
+     - 
+     - 
+     - 
+     - 
+     - P2
+     - 
+   * - N
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - 
+     - 
+     - P1
+     - 
+     - 
+     - 
+     - 
+   * - TR
+     - F
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - 
+     - 
+     - P1
+     - 
+     - F
+   * - SB
+     - F
+     - F
+     - 
+     - P2
+     - 
+     - P0
+     - 
+     - 
+     - 
+     - 
+     - P1
+     - 
+   * - BUPD
+     - 
+     - 
+     - 
+     - 
+     - F
+     - 
+     - P1
+     - 
+     - 
+     - 
+     - 
+     - P2
+   * - BIN
+     - 
+     - P0
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The search was run for 2, 3 and 4 multipliers per lane with pass gaps of 17 and 18 cycles. With 2 (a 24-cycle frame) and 3 (a 16-cycle frame) it finds no table: the iterating passes alone already need the same multiplier twice in a residue, because this stage plan has SRAM pin registers and separate lookup and plate-select stages, which leave an iteration no spare cycle. With 4 it finds the table above, with the output in cycle 74. ``LANE_MULTIPLIERS`` is therefore 4, which gives one pose every 12 cycles and 48 multiplier cycles per pose.
+
+Memories
+--------
+
+Plate *p* has two RM_IHPSG13_1P_256x64_c2_bm_bist banks: ``u_bank_even`` holds node rows 0, 2, ..., 14 and ``u_bank_odd`` rows 1, 3, ..., 15. Word *i* 32 + *k* of a bank holds word *k* of its *i*-th row, which holds nodes *k* and *k* + 1. A cell in row *r* and column *k* is read as word ceil(*r*/2) 32 + *k* of the even bank and floor(*r*/2) 32 + *k* of the odd bank, and the row's parity tells the lane which word is the upper row. A ring map address (plate, row, word) selects the bank by the row's parity.
+
+Each bank has pin registers for A_MEN, A_WEN, A_REN and A_ADDR, and an output register beside its pins, which loads one cycle after a read. A_DIN comes from the held write data of the register block. A_DLY is tied high, every A_BM bit is set, and the test port is held off. In a pass, the lowest-numbered lane on a plate takes read slot 1 and the next takes slot 2; a third or fourth lane on the plate is refused and its correction is zero. A map access from the ring waits for a residue whose bank cycle no pass can use, so it never delays a pose and takes at most 12 cycles to start. A read's data is returned three cycles after its start.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - head lane (four)
+     - ``mce_lane``
+     - both sets of the head's offsets, arm and solve coefficients behind clock gates; pose register; four multiply-add units with their operand selects; lookup point; plate select; slot; cell, difference, row and correction registers; final-pass registers; solve partials
+   * - sample scheduler
+     - ``mce_sched``
+     - admission and ready, residue counter, poses in flight by age with their set and store slot, stage enables for the other units, idle-set busy, head events, map access grant, iteration and latency assertions
+   * - map crossbar
+     - ``mce_xbar``, ``mce_bank``, ``mce_sram``
+     - slot arbitration and address select per bank, map access routing, pin and output registers, map read data
+   * - reduction tree with pose broadcast
+     - ``mce_reduce``
+     - input register, pose store of seven slots, broadcast select, four-lane adder tree with tie corrections, row scaling, subtraction and saturation, update register
+   * - output stage
+     - ``mce_out``
+     - first half of the final result, output register and tag
+   * - register ring
+     - ``mce_ring``
+     - ring node: forwarding, hop count, framing, reply, sticky ``core_reset_seen`` and ``ring_error``, ring half of the handshake
+   * - register block with map load
+     - ``mce_regs``
+     - core half of the handshake, request execution, both sets of plate origins, pitch and row scales, active set and commit, status, counters, map port, lane write bus
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` clocks the core and ``ring_clk`` the ring node; they are asynchronous. The ring node hands each request to the core by a four-phase handshake: the request, held command, address and data (no reset) stay stable while ``req`` is high, ``req`` crosses through ``mce_sync`` into the core, the core copies the held request, executes it, loads its held response (no reset) and raises ``ack``, which crosses back through ``mce_sync``. Only the request, acknowledge and state registers are reset, so a transfer caught by a reset on either side completes whole or not at all. Each domain also synchronises the other's reset state, so that a reset on either side clears both halves of the handshake.
+
+The core reset is synchronised on assertion and on release by flip-flops without reset (``mce_core_reset``). Its second stage drives ``mem_stop``, which clears the bank pin registers' enables at a clock edge, and its third stage drives ``core_rst_n`` one cycle later, the asynchronous reset of the core registers. So a reset never lands inside an SRAM setup or hold window, and the scheduler is still running when the SRAM enables clear. The core enters reset 3 to 4 clk cycles after ``rst_n`` falls and leaves it 3 to 4 cycles after ``rst_n`` rises. ``pose_in_ready`` falls with ``mem_stop`` and rises in the cycle after ``core_rst_n`` is released. The ring reset asserts asynchronously and releases after two ``ring_clk`` edges (``mce_reset_sync``).
+
+Each reset's minimum length is 4 ``ring_clk`` cycles (160 ns). This covers the core's three-stage synchroniser (21 clk cycles), the two-stage synchronisers of each reset's state in the other domain, and the handshake's return to idle on both sides. In test mode both synchronisers are bypassed.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop in the layout. The chains are stitched by location: chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops, and no chain ends on the first stage of a synchroniser. ``scan_en`` is the shift enable and ``test_mode`` bypasses the reset synchronisers. Every configuration field has its own clock gate (``mce_clock_gate`` around sg13g2_slgcp_1), enabled by its write, whose test enable is ``scan_en``, so the gates are transparent in shift.
