@@ -19,9 +19,9 @@ DESIGN_FILES := $(or $(VERILOG_FILES),design.json $(shell python3 -c 'import jso
 SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/outline.tcl constraints/*.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl \
 	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/pdn.tcl flow/grid_check.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan flow/place.tcl flow/check.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/global_place.tcl flow/place.tcl flow/check.tcl
 CTS_INPUTS := $(STAMPS)/place flow/cts.tcl
-ROUTE_INPUTS := $(STAMPS)/cts
+ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
 FINAL_INPUTS := $(STAMPS)/route
 
 # A stage runs again only when the content of its inputs or the flow's

@@ -15,7 +15,7 @@ set_timing_derate -late 1.05 -net_delay
 # Report the crossbar and the reduction tree apart from other core paths.
 # Both run the length of the block and set the clock.
 group_path -name xbar -from [get_cells *u_bank_*rdata_q*] -to [get_cells *u_lane*]
-# Lane solve partials into the pose update and output registers. The output
-# register takes the port's name in the netlist.
+# Lane solve partials into the adder tree's sum, the pose update and the
+# output register, which takes the port's name in the netlist.
 group_path -name reduce -from [get_cells {*u_lane.part[* *u_lane.part_final[*}] \
-  -to [get_cells {*u_reduce.update_* *u_out.pose_out_data*}]
+  -to [get_cells {*u_reduce.tsum_q* *u_reduce.update_* *u_out.pose_out_data*}]

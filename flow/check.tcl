@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set failures {}
 
 # constraints
-if {[check_setup -unconstrained_endpoints]} {
+if {![check_setup -unconstrained_endpoints]} {
   lappend failures "unconstrained endpoints"
 }
 set unmatched [exec sh -c "grep -h 'WARNING STA.* not found' $::env(LOG_DIR)/*.log || true"]

@@ -46,6 +46,7 @@ export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/fences.tcl
@@ -65,6 +66,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 
 # clock tree

@@ -1,5 +1,6 @@
-# Bank fences: each bank's output register and address select in a strip
-# along its SRAM's pin edge, past the halo. Off until the RTL names are fixed.
+# Bank fences: each bank's output register and the registers on its SRAM's
+# pins, address select among them, in a strip along the pin edge past the
+# halo. Off by default until a placement with them is judged.
 if {![info exists ::env(BANK_FENCES)] || !$::env(BANK_FENCES)} {
   return
 }
@@ -28,7 +29,7 @@ foreach sram [$block getInsts] {
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
     if {[string first $bank $inst_name] != 0} continue
-    if {![string match "*rdata_q*" $inst_name] && ![string match "*addr_q*" $inst_name]} continue
+    if {![string match "*.rdata_q*" $inst_name] && ![string match "*.pin_*" $inst_name]} continue
     $group addInst $inst
     incr count
   }

@@ -2,41 +2,41 @@ import os
 
 import pya
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = os.environ["PICTURE_LEFS"].split()
-config.read_lef_with_def = False
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE (200/0)"
-config.produce_placement_blockages = True
-config.placement_blockage_layer = "BLOCKAGE (201/0)"
+# kind: layer, fill colour, frame colour, dither pattern
+styles = {
+    "die": (1, 0xffffff, 0x000000, 1),
+    "cell": (2, 0x6080d0, 0x6080d0, 0),
+    "sram": (3, 0xe0c040, 0x806000, 0),
+    "keepout": (4, 0xd03030, 0xd03030, 9),
+    "pin": (5, 0x008000, 0x008000, 0),
+}
 layout = pya.Layout()
-layout.read(os.environ["PICTURE_DEF"], options)
+layout.dbu = 0.001
+top = layout.create_cell("placed")
+layers = {kind: layout.layer(style[0], 0) for kind, style in styles.items()}
+with open(os.environ["PICTURE_BOXES"]) as boxes:
+    for line in boxes:
+        kind, x1, y1, x2, y2 = line.split()
+        box = pya.Box(int(x1), int(y1), int(x2), int(y2))
+        # pins are too small to see at this scale
+        if kind == "pin":
+            box = box.enlarged(3000, 3000)
+        top.shapes(layers[kind]).insert(box)
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.show_layout(layout, False)
+index = view.create_layout(False)
+view.active_cellview().layout().assign(layout)
+view.active_cellview().cell = view.active_cellview().layout().top_cell()
 view.clear_layers()
-
-# cells and SRAMs, keep-outs, pins
-styles = {"OUTLINE": (0x3050b0, 1), "BLOCKAGE": (0xd03030, 9), "Metal3.PIN": (0x008000, 0), "Metal4.PIN": (0x008000, 0)}
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    name = info.name or ""
-    if name in styles:
-        color, pattern = styles[name]
-    else:
-        continue
+for kind, (number, fill, frame, pattern) in styles.items():
     props = pya.LayerPropertiesNode()
-    props.source = f"{info.layer}/{info.datatype}@1"
-    props.fill_color = color
-    props.frame_color = color
+    props.source = f"{number}/0@1"
+    props.fill_color = fill
+    props.frame_color = frame
     props.dither_pattern = pattern
     view.insert_layer(view.end_layers(), props)
-
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], int(os.environ.get("PICTURE_WIDTH", "2400")), int(os.environ.get("PICTURE_HEIGHT", "560")))
+view.save_image(os.environ["PICTURE_PNG"], 2400, 560)

@@ -1,3 +1,6 @@
+# buffers from placement on the supply nets
+global_connect
+
 # worst slack of each path group
 set report [open $::env(REPORTS_DIR)/3_path_groups.rpt w]
 puts $report [format "%-10s %10s" group wns_ns]

@@ -2,7 +2,6 @@
 # belongs to the chip.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Leave Metal2 free for pin access, which keeps detailed routing short.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The placer reads these too, so the stronger ones for the router wait for
+# flow/global_route.tcl.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05

@@ -1,0 +1,2 @@
+# buffers from placement on the supply nets
+global_connect
