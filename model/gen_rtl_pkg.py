@@ -29,7 +29,6 @@ package mce_pkg;
   localparam int MAC_WIDTH = ((A_WIDTH + B_WIDTH) > (18 + FRAC_BITS + ROW_FRAC) ? (A_WIDTH + B_WIDTH) : (18 + FRAC_BITS + ROW_FRAC)) + 1;
   localparam int PART_WIDTH = 33 + ROW_FRAC - PART_DROP;
   localparam int SUM_WIDTH = PART_WIDTH + 2;
-  localparam int POINT_WIDTH = 34;
   localparam int OFFSET_WIDTH = 35;
 
 endpackage

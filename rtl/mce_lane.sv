@@ -82,18 +82,21 @@ module mce_lane
   logic [STAGES-1:0] fire;
   logic              bcast_set;
   logic              plate_set;
+  logic              lookup_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fire <= '0;
       bcast_set <= 1'b0;
       plate_set <= 1'b0;
+      lookup_set <= 1'b0;
     end else begin
       for (int s = 0; s < STAGES; s++) begin
         fire[s] <= STAGE_FIRE[s][next_residue];
       end
       bcast_set <= set_of(STAGE_AGE[ST_BUPD][next_residue], next_wrap, set_by_age);
       plate_set <= set_of(STAGE_AGE[ST_PS][next_residue], next_wrap, set_by_age);
+      lookup_set <= set_of(STAGE_AGE[ST_LK][next_residue], next_wrap, set_by_age);
     end
   end
 
@@ -236,9 +239,9 @@ module mce_lane
     end
   end
 
-  // lookup point
-  logic signed [POINT_WIDTH-1:0] point_x;
-  logic signed [POINT_WIDTH-1:0] point_y;
+  // lookup point, as offsets from the four plates' node (0, 0)
+  logic signed [3:0][OFFSET_WIDTH-1:0] offset_x;
+  logic signed [3:0][OFFSET_WIDTH-1:0] offset_y;
   logic [M-1:0]                  lk_source_x;
   logic [M-1:0]                  lk_source_y;
 
@@ -282,8 +285,15 @@ module mce_lane
 
   always_ff @(posedge clk) begin
     if (fire[ST_LK]) begin
-      point_x <= POINT_WIDTH'(pose_qx) + POINT_WIDTH'(round_shift(pick_product(lk_source_x, product), T_SHIFT));
-      point_y <= POINT_WIDTH'(pose_qy) + POINT_WIDTH'(round_shift(pick_product(lk_source_y, product), T_SHIFT));
+      logic signed [OFFSET_WIDTH-1:0] rotation_x;
+      logic signed [OFFSET_WIDTH-1:0] rotation_y;
+
+      rotation_x = OFFSET_WIDTH'(round_shift(pick_product(lk_source_x, product), T_SHIFT));
+      rotation_y = OFFSET_WIDTH'(round_shift(pick_product(lk_source_y, product), T_SHIFT));
+      for (int p = 0; p < 4; p++) begin
+        offset_x[p] <= OFFSET_WIDTH'(pose_qx) + rotation_x - OFFSET_WIDTH'(signed'(plate_x0[lookup_set][p]));
+        offset_y[p] <= OFFSET_WIDTH'(pose_qy) + rotation_y - OFFSET_WIDTH'(signed'(plate_y0[lookup_set][p]));
+      end
     end
   end
 
@@ -327,8 +337,8 @@ module mce_lane
       x_field = '0;
       y_field = '0;
       for (int p = 3; p >= 0; p--) begin
-        dx = OFFSET_WIDTH'(point_x) - OFFSET_WIDTH'(signed'(plate_x0[plate_set][p]));
-        dy = OFFSET_WIDTH'(point_y) - OFFSET_WIDTH'(signed'(plate_y0[plate_set][p]));
+        dx = offset_x[p];
+        dy = offset_y[p];
         dx = dx + cell_half - ((dx[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
         dy = dy + cell_half - ((dy[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
         x_cell = (FRAC_BITS + 5)'(dx >> cell_shift);
