@@ -23,7 +23,6 @@ module ordesa_mce_tb;
   localparam logic [7:0] DONE = 8'h01;
   localparam logic [7:0] REFUSED = 8'h02;
   localparam logic [7:0] DROPPED = 8'h04;
-  localparam logic [7:0] RESET_SEEN = 8'h08;
   localparam logic [7:0] ERROR = 8'h10;
   localparam logic [7:0] OUTCOMES = 8'h17;
 
@@ -588,14 +587,15 @@ module ordesa_mce_tb;
     endcase
   endfunction
 
-  // positions on plate 0 under the reset configuration, or left of every plate
+  // positions in the first cell of plate 0 under the reset configuration, or left of every plate, so that a
+  // head offset left over from an earlier set moves a head off the plate
   function automatic void random_pose(output logic [191:0] pose, output bit on_plate);
     logic [31:0] x;
     logic [31:0] y;
     on_plate = (random32() % 8) != 0;
     if (on_plate) begin
-      x = 32'h0001_0000 + random32() % 32'h01F0_0000;
-      y = 32'h0001_0000 + random32() % 32'h00E8_0000;
+      x = 32'h0001_0000 + random32() % 32'h0003_0000;
+      y = 32'h0001_0000 + random32() % 32'h0003_0000;
     end else begin
       x = -(32'h0040_0000 + random32() % 32'h1F00_0000);
       y = random32();
@@ -740,18 +740,19 @@ module ordesa_mce_tb;
     bit matches_first;
     bit matches_second;
 
-    if (core_phase == PHASE_ENTERING && cycle > core_fall_cycle + ENTER_CYCLES) begin
+    // in test mode rst_n acts on the core's registers directly, with no synchroniser
+    if (core_phase == PHASE_ENTERING && cycle > core_fall_cycle + (test_mode ? 0 : ENTER_CYCLES)) begin
       core_phase = PHASE_HELD;
       pose_judging = 1'b1;
     end
-    if (core_phase == PHASE_HELD && rst_n && cycle > core_rise_cycle + 1) begin
+    if (core_phase == PHASE_HELD && rst_n && (test_mode || cycle > core_rise_cycle + 1)) begin
       core_phase = PHASE_LEAVING;
     end
     if (core_phase == PHASE_LEAVING) begin
       if (pose_in_ready) begin
         core_phase = PHASE_RUN;
         last_due = NEVER;
-      end else if (cycle > core_rise_cycle + LEAVE_CYCLES) begin
+      end else if (cycle > core_rise_cycle + (test_mode ? 2 : LEAVE_CYCLES)) begin
         fail($sformatf("pose_in_ready still low %0d cycles after rst_n rose", cycle - core_rise_cycle));
         core_phase = PHASE_RUN;
         last_due = NEVER;
@@ -868,10 +869,6 @@ module ordesa_mce_tb;
       pose_drive();
     end
   end
-
-  function automatic bit engine_quiet();
-    return flight.size() == 0 && cycle > last_due && drive_mode == DRIVE_IDLE;
-  endfunction
 
   // test steps act just after a falling edge, so the driver sees them at the next one
   task automatic step_clk(input int count);
@@ -1610,10 +1607,10 @@ module ordesa_mce_tb;
     end
   endtask
 
-  // releases land between a rising and a falling edge of ring_clk
+  // the pulse spans whole ring cycles, so its release lands between a rising and a falling edge of ring_clk
   task automatic reset_pulse_placed(input int kind, input real length_ns);
     @(posedge ring_clk);
-    #(real'(random_range(1000, 39000)) / 1000.0);
+    #(real'(random_range(1000, 19000)) / 1000.0);
     reset_pulse(kind, length_ns);
   endtask
 
@@ -2335,11 +2332,16 @@ module ordesa_mce_tb;
 
     make_offplate_config();
     start_run();
-    word = 16'(random_range(0, MAP_WORDS - 1));
+
+    // the first cell of plate 0 gets corrections, which a coefficient left over from an earlier set would show
+    reg_write(16'h0000, random64(), outcome);
+    reg_write(16'h0020, random64(), outcome);
+    word = 16'(random_range(64, MAP_WORDS - 1));
     junk_when_waiting = 1'b0;
     for (int round = 0; round < 2; round++) begin
       load_config(CONTENT_OFFPLATE, round == 1);
       commit_expecting(DONE);
+      load_config(CONTENT_OFFPLATE, round == 0);
       reg_write(word, random64(), outcome);
       start_stream(SOURCE_RANDOM, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
       step_clk(random_range(100, 400));
@@ -2418,9 +2420,27 @@ module ordesa_mce_tb;
       check_counters();
       read_status(value, outcome);
     end
+
+    // in test mode the resets bypass their synchronisers
+    load_config(CONTENT_OFFPLATE, 1'b0);
+    commit_expecting(DONE);
+    load_config(CONTENT_OFFPLATE, 1'b1);
+    test_mode = 1'b1;
+    start_stream(SOURCE_RANDOM, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
+    step_clk(random_range(100, 400));
+    reset_pulse_placed(RESET_CORE, RESET_NS);
+    step_clk(random_range(100, 400));
+    reset_pulse_placed(RESET_BOTH, RESET_NS);
+    wait_ring(4);
+    read_status(value, outcome);
+    step_clk(random_range(50, 200));
+    stop_poses();
+    check_counters();
+    read_status(value, outcome);
+    test_mode = 1'b0;
   endtask
 
-  // run control
+  // test selection and watchdog
   real watchdog_ns = 60_000_000.0;
 
   initial begin : main
