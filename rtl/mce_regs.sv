@@ -237,6 +237,18 @@ module mce_regs #(
     end
   end
 
+  // configuration changes only in a set that no pose uses
+  // The timing constraints give paths from configuration registers two
+  // cycles on the strength of these assertions: a pose takes a set only after
+  // a later commit, which needs a ring request of its own.
+  for (genvar set = 0; set < 2; set++) begin : g_set_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !$stable({plate_x0[set], plate_y0[set], pitch[set], scale3[set], scale6[set]}) |-> $past(active_set) != 1'(set) && !$past(idle_busy))
+      else $error("configuration of set %0d changed while in use", set);
+  end
+  assert property (@(posedge clk) disable iff (!rst_n) config_write |=> $stable(active_set))
+    else $error("commit in the cycle after a configuration write");
+
   // active set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -132,6 +132,12 @@ module ordesa_mce
     .map_rdata(map_rdata)
   );
 
+  // lane configuration changes only in a set that no pose uses
+  assert property (@(posedge clk) disable iff (!core_rst_n) cfg_we |-> cfg_set != active_set && !idle_busy)
+    else $error("lane configuration written in a set in use");
+  assert property (@(posedge clk) disable iff (!core_rst_n) cfg_we |=> $stable(active_set))
+    else $error("commit in the cycle after a lane configuration write");
+
   // sample scheduler
   logic                    accept;
   logic [RESIDUE_BITS-1:0] residue;
