@@ -14,3 +14,4 @@ source constraints/pose.sdc
 source constraints/ring.sdc
 source constraints/scan.sdc
 source constraints/crossings.sdc
+source constraints/config.sdc
