@@ -9,5 +9,5 @@ foreach group {xbar reduce} {
   set slack [expr {[llength $path] ? [format %.3f [get_property $path slack]] : "none"}]
   puts $report [format "%-10s %10s" $group $slack]
 }
-puts $report [format "%-10s %10.3f" all [sta::worst_slack_cmd max]]
+puts $report [format "%-10s %10s" all [sta::format_time [sta::worst_slack_cmd max] 3]]
 close $report
