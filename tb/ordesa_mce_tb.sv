@@ -1820,6 +1820,10 @@ module ordesa_mce_tb;
     wait_poses_sent();
     start_stream(SOURCE_CASE, case_count, DRIVE_RANDOM, 60);
     wait_poses_sent();
+
+    // map writes between the lookups of shared plates
+    start_stream(SOURCE_CASE, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
+    map_writes_in_traffic(96);
     stop_poses();
     read_status(value, outcome);
     check_counters();
@@ -1979,6 +1983,23 @@ module ordesa_mce_tb;
     read_status(status_value, outcome);
   endtask
 
+  task automatic map_writes_in_traffic(input int count);
+    logic [15:0] address;
+    logic [7:0] outcome;
+    for (int i = 0; i < count; i++) begin
+      address = 16'(random_range(0, MAP_WORDS - 1));
+      if (random32() % 4 != 0) begin
+        while (!touched[address] || !map_known[address]) begin
+          address = (address + 1) % MAP_WORDS;
+        end
+        reg_write(address, map_model[address], outcome);
+      end else begin
+        address = untouched_word();
+        reg_write(address, random64(), outcome);
+      end
+    end
+  endtask
+
   task automatic test_ring();
     string folder;
     logic [7:0] value;
@@ -2009,6 +2030,9 @@ module ordesa_mce_tb;
     step_clk(random_range(100, 300));
     load_config(CONTENT_SECOND, 1'b1);
     commit_expecting(DONE);
+
+    // map writes between the lookups: words that the poses read get their own values again, others new ones
+    map_writes_in_traffic(160);
 
     // a write to the set just left, at once
     index = random_range(0, CONFIG_REGISTERS - 1);
