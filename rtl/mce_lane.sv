@@ -187,12 +187,19 @@ module mce_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_BIN] || fire[ST_BUPD]) begin
-      pose_qx <= next_qx;
-      pose_qy <= next_qy;
-      pose_rz <= next_rz;
-    end
+  logic pose_clk;
+
+  mce_clock_gate u_pose_gate (
+    .clk(clk),
+    .enable(fire[ST_BIN] || fire[ST_BUPD]),
+    .test_enable(test_enable),
+    .gated_clk(pose_clk)
+  );
+
+  always_ff @(posedge pose_clk) begin
+    pose_qx <= next_qx;
+    pose_qy <= next_qy;
+    pose_rz <= next_rz;
   end
 
   // multiplier operand select registers
@@ -283,17 +290,24 @@ module mce_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_LK]) begin
-      logic signed [OFFSET_WIDTH-1:0] rotation_x;
-      logic signed [OFFSET_WIDTH-1:0] rotation_y;
+  logic lookup_clk;
 
-      rotation_x = OFFSET_WIDTH'(round_shift(pick_product(lk_source_x, product), T_SHIFT));
-      rotation_y = OFFSET_WIDTH'(round_shift(pick_product(lk_source_y, product), T_SHIFT));
-      for (int p = 0; p < 4; p++) begin
-        offset_x[p] <= OFFSET_WIDTH'(pose_qx) + rotation_x - OFFSET_WIDTH'(signed'(plate_x0[lookup_set][p]));
-        offset_y[p] <= OFFSET_WIDTH'(pose_qy) + rotation_y - OFFSET_WIDTH'(signed'(plate_y0[lookup_set][p]));
-      end
+  mce_clock_gate u_lookup_gate (
+    .clk(clk),
+    .enable(fire[ST_LK]),
+    .test_enable(test_enable),
+    .gated_clk(lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    logic signed [OFFSET_WIDTH-1:0] rotation_x;
+    logic signed [OFFSET_WIDTH-1:0] rotation_y;
+
+    rotation_x = OFFSET_WIDTH'(round_shift(pick_product(lk_source_x, product), T_SHIFT));
+    rotation_y = OFFSET_WIDTH'(round_shift(pick_product(lk_source_y, product), T_SHIFT));
+    for (int p = 0; p < 4; p++) begin
+      offset_x[p] <= OFFSET_WIDTH'(pose_qx) + rotation_x - OFFSET_WIDTH'(signed'(plate_x0[lookup_set][p]));
+      offset_y[p] <= OFFSET_WIDTH'(pose_qy) + rotation_y - OFFSET_WIDTH'(signed'(plate_y0[lookup_set][p]));
     end
   end
 
@@ -319,46 +333,53 @@ module mce_lane
     row_mask = ~((OFFSET_WIDTH'(1) << (cell_shift + 5'(FRAC_BITS + 4))) - 1'b1);
   end
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_PS]) begin
-      logic                           found;
-      logic [1:0]                     plate;
-      logic [FRAC_BITS+4:0]           x_field;
-      logic [FRAC_BITS+3:0]           y_field;
-      logic signed [OFFSET_WIDTH-1:0] dx;
-      logic signed [OFFSET_WIDTH-1:0] dy;
-      logic [FRAC_BITS+4:0]           x_cell;
-      logic [FRAC_BITS+3:0]           y_cell;
-      logic                           in_x;
-      logic                           in_y;
+  logic select_clk;
 
-      found = 1'b0;
-      plate = '0;
-      x_field = '0;
-      y_field = '0;
-      for (int p = 3; p >= 0; p--) begin
-        dx = offset_x[p];
-        dy = offset_y[p];
-        dx = dx + cell_half - ((dx[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
-        dy = dy + cell_half - ((dy[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
-        x_cell = (FRAC_BITS + 5)'(dx >> cell_shift);
-        y_cell = (FRAC_BITS + 4)'(dy >> cell_shift);
-        in_x = !dx[OFFSET_WIDTH-1] && ((dx & col_mask) == '0);
-        in_y = !dy[OFFSET_WIDTH-1] && ((dy & row_mask) == '0) && (y_cell[FRAC_BITS+3:FRAC_BITS] != 4'd15);
-        if (in_x && in_y) begin
-          found = 1'b1;
-          plate = 2'(p);
-          x_field = x_cell;
-          y_field = y_cell;
-        end
+  mce_clock_gate u_select_gate (
+    .clk(clk),
+    .enable(fire[ST_PS]),
+    .test_enable(test_enable),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    logic                           found;
+    logic [1:0]                     plate;
+    logic [FRAC_BITS+4:0]           x_field;
+    logic [FRAC_BITS+3:0]           y_field;
+    logic signed [OFFSET_WIDTH-1:0] dx;
+    logic signed [OFFSET_WIDTH-1:0] dy;
+    logic [FRAC_BITS+4:0]           x_cell;
+    logic [FRAC_BITS+3:0]           y_cell;
+    logic                           in_x;
+    logic                           in_y;
+
+    found = 1'b0;
+    plate = '0;
+    x_field = '0;
+    y_field = '0;
+    for (int p = 3; p >= 0; p--) begin
+      dx = offset_x[p];
+      dy = offset_y[p];
+      dx = dx + cell_half - ((dx[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
+      dy = dy + cell_half - ((dy[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
+      x_cell = (FRAC_BITS + 5)'(dx >> cell_shift);
+      y_cell = (FRAC_BITS + 4)'(dy >> cell_shift);
+      in_x = !dx[OFFSET_WIDTH-1] && ((dx & col_mask) == '0);
+      in_y = !dy[OFFSET_WIDTH-1] && ((dy & row_mask) == '0) && (y_cell[FRAC_BITS+3:FRAC_BITS] != 4'd15);
+      if (in_x && in_y) begin
+        found = 1'b1;
+        plate = 2'(p);
+        x_field = x_cell;
+        y_field = y_cell;
       end
-      select_on <= found;
-      select_plate <= plate;
-      select_col <= x_field[FRAC_BITS+4:FRAC_BITS];
-      select_row <= y_field[FRAC_BITS+3:FRAC_BITS];
-      select_u <= x_field[FRAC_BITS-1:0];
-      select_v <= y_field[FRAC_BITS-1:0];
     end
+    select_on <= found;
+    select_plate <= plate;
+    select_col <= x_field[FRAC_BITS+4:FRAC_BITS];
+    select_row <= y_field[FRAC_BITS+3:FRAC_BITS];
+    select_u <= x_field[FRAC_BITS-1:0];
+    select_v <= y_field[FRAC_BITS-1:0];
   end
 
   assign lookup_on = select_on;
@@ -378,43 +399,57 @@ module mce_lane
   logic [FRAC_BITS-1:0] u_b;
   logic [FRAC_BITS-1:0] v_b;
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_A1]) begin
-      int lower;
+  logic slot_a_clk;
 
-      lower = 0;
-      for (int j = 0; j < LANE; j++) begin
-        if (peer_on[j] && peer_plate[j] == select_plate) begin
-          lower = lower + 1;
-        end
+  mce_clock_gate u_slot_a_gate (
+    .clk(clk),
+    .enable(fire[ST_A1]),
+    .test_enable(test_enable),
+    .gated_clk(slot_a_clk)
+  );
+
+  always_ff @(posedge slot_a_clk) begin
+    int lower;
+
+    lower = 0;
+    for (int j = 0; j < LANE; j++) begin
+      if (peer_on[j] && peer_plate[j] == select_plate) begin
+        lower = lower + 1;
       end
-      if (!select_on) begin
-        slot_a <= 2'd0;
-      end else if (lower == 0) begin
-        slot_a <= 2'd1;
-      end else if (lower == 1) begin
-        slot_a <= 2'd2;
-      end else begin
-        slot_a <= 2'd3;
-      end
-      plate_a <= select_plate;
-      parity_a <= select_row[0];
-      u_a <= select_u;
-      v_a <= select_v;
     end
+    if (!select_on) begin
+      slot_a <= 2'd0;
+    end else if (lower == 0) begin
+      slot_a <= 2'd1;
+    end else if (lower == 1) begin
+      slot_a <= 2'd2;
+    end else begin
+      slot_a <= 2'd3;
+    end
+    plate_a <= select_plate;
+    parity_a <= select_row[0];
+    u_a <= select_u;
+    v_a <= select_v;
   end
 
   assign lane_off = (slot_a == 2'd0);
   assign lane_third = (slot_a == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_SCB]) begin
-      slot_b <= slot_a;
-      plate_b <= plate_a;
-      parity_b <= parity_a;
-      u_b <= u_a;
-      v_b <= v_a;
-    end
+  logic slot_b_clk;
+
+  mce_clock_gate u_slot_b_gate (
+    .clk(clk),
+    .enable(fire[ST_SCB]),
+    .test_enable(test_enable),
+    .gated_clk(slot_b_clk)
+  );
+
+  always_ff @(posedge slot_b_clk) begin
+    slot_b <= slot_a;
+    plate_b <= plate_a;
+    parity_b <= parity_a;
+    u_b <= u_a;
+    v_b <= v_a;
   end
 
   // cell words from the plate's two banks
@@ -425,17 +460,34 @@ module mce_lane
   logic [FRAC_BITS-1:0] cell_u;
   logic [FRAC_BITS-1:0] cell_v;
 
-  always_ff @(posedge clk) begin
-    if ((fire[ST_X1] && slot_b == 2'd1) || (fire[ST_X2] && slot_b == 2'd2)) begin
-      cell_even <= bank_even[plate_b];
-      cell_odd <= bank_odd[plate_b];
-    end
-    if (fire[ST_X2]) begin
-      cell_zero <= (slot_b == 2'd0) || (slot_b == 2'd3);
-      cell_parity <= parity_b;
-      cell_u <= u_b;
-      cell_v <= v_b;
-    end
+  logic cell_clk;
+
+  mce_clock_gate u_cell_gate (
+    .clk(clk),
+    .enable((fire[ST_X1] && slot_b == 2'd1) || (fire[ST_X2] && slot_b == 2'd2)),
+    .test_enable(test_enable),
+    .gated_clk(cell_clk)
+  );
+
+  logic side_clk;
+
+  mce_clock_gate u_side_gate (
+    .clk(clk),
+    .enable(fire[ST_X2]),
+    .test_enable(test_enable),
+    .gated_clk(side_clk)
+  );
+
+  always_ff @(posedge cell_clk) begin
+    cell_even <= bank_even[plate_b];
+    cell_odd <= bank_odd[plate_b];
+  end
+
+  always_ff @(posedge side_clk) begin
+    cell_zero <= (slot_b == 2'd0) || (slot_b == 2'd3);
+    cell_parity <= parity_b;
+    cell_u <= u_b;
+    cell_v <= v_b;
   end
 
   // nodes of the cell, zero for a lane without a plate
@@ -475,15 +527,22 @@ module mce_lane
   logic [FRAC_BITS-1:0] dif_u;
   logic [FRAC_BITS-1:0] dif_v;
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_D]) begin
-      dif_top <= 17'(c01) - 17'(c00);
-      dif_bottom <= 17'(c11) - 17'(c10);
-      dif_c00 <= c00;
-      dif_c10 <= c10;
-      dif_u <= cell_u;
-      dif_v <= cell_v;
-    end
+  logic dif_clk;
+
+  mce_clock_gate u_dif_gate (
+    .clk(clk),
+    .enable(fire[ST_D]),
+    .test_enable(test_enable),
+    .gated_clk(dif_clk)
+  );
+
+  always_ff @(posedge dif_clk) begin
+    dif_top <= 17'(c01) - 17'(c00);
+    dif_bottom <= 17'(c11) - 17'(c10);
+    dif_c00 <= c00;
+    dif_c10 <= c10;
+    dif_u <= cell_u;
+    dif_v <= cell_v;
   end
 
   // final pass differences, in-plane and vertical
@@ -498,19 +557,26 @@ module mce_lane
   logic [FRAC_BITS-1:0] final_u;
   logic [FRAC_BITS-1:0] final_v;
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_DF]) begin
-      final_top <= 17'(c01) - 17'(c00);
-      final_bottom <= 17'(c11) - 17'(c10);
-      final_c00 <= c00;
-      final_c10 <= c10;
-      final_w_top <= 17'(w01) - 17'(w00);
-      final_w_bottom <= 17'(w11) - 17'(w10);
-      final_w00 <= w00;
-      final_w10 <= w10;
-      final_u <= cell_u;
-      final_v <= cell_v;
-    end
+  logic final_dif_clk;
+
+  mce_clock_gate u_final_dif_gate (
+    .clk(clk),
+    .enable(fire[ST_DF]),
+    .test_enable(test_enable),
+    .gated_clk(final_dif_clk)
+  );
+
+  always_ff @(posedge final_dif_clk) begin
+    final_top <= 17'(c01) - 17'(c00);
+    final_bottom <= 17'(c11) - 17'(c10);
+    final_c00 <= c00;
+    final_c10 <= c10;
+    final_w_top <= 17'(w01) - 17'(w00);
+    final_w_bottom <= 17'(w11) - 17'(w10);
+    final_w00 <= w00;
+    final_w10 <= w10;
+    final_u <= cell_u;
+    final_v <= cell_v;
   end
 
   // row values and their difference
@@ -569,20 +635,47 @@ module mce_lane
   assign df2fw_top_row = round_shift(pick_product(df2fw_top_source, product), ROW_SHIFT);
   assign df2fw_bottom_row = round_shift(pick_product(df2fw_bottom_source, product), ROW_SHIFT);
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_DF2C]) begin
-      row_base <= ROW_WIDTH'(df2_top_row);
-      row_step <= DIFF_WIDTH'(df2_bottom_row - df2_top_row);
-      row_v <= dif_v;
-    end
-    if (fire[ST_DF2FC]) begin
-      final_row_base <= ROW_WIDTH'(df2f_top_row);
-      final_row_step <= DIFF_WIDTH'(df2f_bottom_row - df2f_top_row);
-    end
-    if (fire[ST_DF2FW]) begin
-      final_w_row_base <= ROW_WIDTH'(df2fw_top_row);
-      final_w_row_step <= DIFF_WIDTH'(df2fw_bottom_row - df2fw_top_row);
-    end
+  logic row_clk;
+
+  mce_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(fire[ST_DF2C]),
+    .test_enable(test_enable),
+    .gated_clk(row_clk)
+  );
+
+  logic final_row_clk;
+
+  mce_clock_gate u_final_row_gate (
+    .clk(clk),
+    .enable(fire[ST_DF2FC]),
+    .test_enable(test_enable),
+    .gated_clk(final_row_clk)
+  );
+
+  logic final_w_row_clk;
+
+  mce_clock_gate u_final_w_row_gate (
+    .clk(clk),
+    .enable(fire[ST_DF2FW]),
+    .test_enable(test_enable),
+    .gated_clk(final_w_row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_base <= ROW_WIDTH'(df2_top_row);
+    row_step <= DIFF_WIDTH'(df2_bottom_row - df2_top_row);
+    row_v <= dif_v;
+  end
+
+  always_ff @(posedge final_row_clk) begin
+    final_row_base <= ROW_WIDTH'(df2f_top_row);
+    final_row_step <= DIFF_WIDTH'(df2f_bottom_row - df2f_top_row);
+  end
+
+  always_ff @(posedge final_w_row_clk) begin
+    final_w_row_base <= ROW_WIDTH'(df2fw_top_row);
+    final_w_row_step <= DIFF_WIDTH'(df2fw_bottom_row - df2fw_top_row);
   end
 
   // narrowed corrections
@@ -590,16 +683,43 @@ module mce_lane
   logic signed [CORR_WIDTH-1:0] final_correction;
   logic signed [CORR_WIDTH-1:0] final_w_correction;
 
-  always_ff @(posedge clk) begin
-    if (fire[ST_NC]) begin
-      correction <= CORR_WIDTH'(round_shift(pick_product(nc_source, product), FRAC_BITS));
-    end
-    if (fire[ST_NFC]) begin
-      final_correction <= CORR_WIDTH'(round_shift(pick_product(nfc_source, product), FRAC_BITS));
-    end
-    if (fire[ST_NFW]) begin
-      final_w_correction <= CORR_WIDTH'(round_shift(pick_product(nfw_source, product), FRAC_BITS));
-    end
+  logic correction_clk;
+
+  mce_clock_gate u_correction_gate (
+    .clk(clk),
+    .enable(fire[ST_NC]),
+    .test_enable(test_enable),
+    .gated_clk(correction_clk)
+  );
+
+  logic final_correction_clk;
+
+  mce_clock_gate u_final_correction_gate (
+    .clk(clk),
+    .enable(fire[ST_NFC]),
+    .test_enable(test_enable),
+    .gated_clk(final_correction_clk)
+  );
+
+  logic final_w_correction_clk;
+
+  mce_clock_gate u_final_w_correction_gate (
+    .clk(clk),
+    .enable(fire[ST_NFW]),
+    .test_enable(test_enable),
+    .gated_clk(final_w_correction_clk)
+  );
+
+  always_ff @(posedge correction_clk) begin
+    correction <= CORR_WIDTH'(round_shift(pick_product(nc_source, product), FRAC_BITS));
+  end
+
+  always_ff @(posedge final_correction_clk) begin
+    final_correction <= CORR_WIDTH'(round_shift(pick_product(nfc_source, product), FRAC_BITS));
+  end
+
+  always_ff @(posedge final_w_correction_clk) begin
+    final_w_correction <= CORR_WIDTH'(round_shift(pick_product(nfw_source, product), FRAC_BITS));
   end
 
   // multiply-add units
@@ -697,16 +817,33 @@ module mce_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (part_load[i]) begin
-        part[i] <= pick_product(part_source[i], mac_result);
-      end
+  for (genvar i = 0; i < 3; i++) begin : g_part
+    logic part_clk;
+
+    mce_clock_gate u_part_gate (
+      .clk(clk),
+      .enable(part_load[i]),
+      .test_enable(test_enable),
+      .gated_clk(part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      part[i] <= pick_product(part_source[i], mac_result);
     end
-    for (int i = 0; i < 6; i++) begin
-      if (part_final_load[i]) begin
-        part_final[i] <= pick_product(part_final_source[i], mac_result);
-      end
+  end
+
+  for (genvar i = 0; i < 6; i++) begin : g_part_final
+    logic part_clk;
+
+    mce_clock_gate u_part_gate (
+      .clk(clk),
+      .enable(part_final_load[i]),
+      .test_enable(test_enable),
+      .gated_clk(part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      part_final[i] <= pick_product(part_final_source[i], mac_result);
     end
   end
 

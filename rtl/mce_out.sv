@@ -1,6 +1,7 @@
 module mce_out (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [2:0]       update_stage,
   input  logic             update_valid,
   input  logic [2:0][31:0] result,
@@ -13,10 +14,17 @@ module mce_out (
   // first half of the final subtraction
   logic [95:0] low_q;
 
-  always_ff @(posedge clk) begin
-    if (update_stage[1]) begin
-      low_q <= {result[2], result[1], result[0]};
-    end
+  logic low_clk;
+
+  mce_clock_gate u_low_gate (
+    .clk(clk),
+    .enable(update_stage[1]),
+    .test_enable(test_enable),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_q <= {result[2], result[1], result[0]};
   end
 
   // output register, loaded by the second half
@@ -32,11 +40,18 @@ module mce_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_stage[2] && update_valid) begin
-      pose_q <= {result[2], result[1], result[0], low_q};
-      tag_q <= result_tag;
-    end
+  logic pose_clk;
+
+  mce_clock_gate u_pose_gate (
+    .clk(clk),
+    .enable(update_stage[2] && update_valid),
+    .test_enable(test_enable),
+    .gated_clk(pose_clk)
+  );
+
+  always_ff @(posedge pose_clk) begin
+    pose_q <= {result[2], result[1], result[0], low_q};
+    tag_q <= result_tag;
   end
 
   assign pose_out_valid = valid_q;

@@ -3,6 +3,7 @@ module mce_reduce
   import mce_sched_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            test_enable,
 
   // input stage
   input  logic                            accept,
@@ -38,23 +39,37 @@ module mce_reduce
   logic [191:0] input_pose;
   logic [7:0]   input_tag;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_pose <= pose_in_data;
-      input_tag <= pose_in_tag;
-    end
+  logic input_clk;
+
+  mce_clock_gate u_input_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_enable),
+    .gated_clk(input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_pose <= pose_in_data;
+    input_tag <= pose_in_tag;
   end
 
   // pose store, one slot per pose in flight
   logic [AGES-1:0][191:0] store_pose;
   logic [AGES-1:0][7:0]   store_tag;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < AGES; s++) begin
-      if (store_write && store_slot == 3'(s)) begin
-        store_pose[s] <= input_pose;
-        store_tag[s] <= input_tag;
-      end
+  for (genvar s = 0; s < AGES; s++) begin : g_store
+    logic store_clk;
+
+    mce_clock_gate u_store_gate (
+      .clk(clk),
+      .enable(store_write && store_slot == 3'(s)),
+      .test_enable(test_enable),
+      .gated_clk(store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      store_pose[s] <= input_pose;
+      store_tag[s] <= input_tag;
     end
   end
 
@@ -70,20 +85,27 @@ module mce_reduce
   // adder tree: four lanes' rounded partials less their tie corrections
   logic [2:0][SUM_WIDTH-1:0] tsum_q;
 
-  always_ff @(posedge clk) begin
-    if (tree_sum) begin
-      for (int i = 0; i < 3; i++) begin
-        logic signed [SUM_WIDTH-1:0] total;
-        logic [2:0]                  ties;
+  logic tree_clk;
 
-        total = '0;
-        ties = '0;
-        for (int h = 0; h < 4; h++) begin
-          total = total + SUM_WIDTH'(signed'(partial[h][i]));
-          ties = ties + 3'(partial_tie[h][i]);
-        end
-        tsum_q[i] <= total - SUM_WIDTH'(ties);
+  mce_clock_gate u_tree_gate (
+    .clk(clk),
+    .enable(tree_sum),
+    .test_enable(test_enable),
+    .gated_clk(tree_clk)
+  );
+
+  always_ff @(posedge tree_clk) begin
+    for (int i = 0; i < 3; i++) begin
+      logic signed [SUM_WIDTH-1:0] total;
+      logic [2:0]                  ties;
+
+      total = '0;
+      ties = '0;
+      for (int h = 0; h < 4; h++) begin
+        total = total + SUM_WIDTH'(signed'(partial[h][i]));
+        ties = ties + 3'(partial_tie[h][i]);
       end
+      tsum_q[i] <= total - SUM_WIDTH'(ties);
     end
   end
 
@@ -141,12 +163,19 @@ module mce_reduce
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_stage[0]) begin
-      update_x <= result[0];
-      update_y <= result[1];
-      update_rz <= result[2];
-    end
+  logic update_clk;
+
+  mce_clock_gate u_update_gate (
+    .clk(clk),
+    .enable(update_stage[0]),
+    .test_enable(test_enable),
+    .gated_clk(update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_x <= result[0];
+    update_y <= result[1];
+    update_rz <= result[2];
   end
 
 endmodule

@@ -199,6 +199,7 @@ module ordesa_mce
 
   mce_reduce u_reduce (
     .clk(clk),
+    .test_enable(scan_en),
     .accept(accept),
     .pose_in_data(pose_in_data),
     .pose_in_tag(pose_in_tag),
@@ -288,6 +289,7 @@ module ordesa_mce
   mce_out u_out (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .update_stage(update_stage),
     .update_valid(update_valid),
     .result(result),
