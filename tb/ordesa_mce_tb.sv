@@ -148,7 +148,7 @@ module ordesa_mce_tb;
     .scan_out       (scan_out)
   );
 
-  // the engine's downstream neighbour, which closes the ring to the master
+  // downstream ring node
   ordesa_mce_tb_node node (
     .ring_clk  (ring_clk),
     .cycle     (ring_cycle),
@@ -403,7 +403,7 @@ module ordesa_mce_tb;
     case_has_counts = 1'b1;
   endtask
 
-  // a case with one configuration, one map and one table
+  // plain cases
   task automatic read_plain_case(input string name);
     string folder;
     folder = {"tests/cases/", name, "/"};
@@ -619,7 +619,7 @@ module ordesa_mce_tb;
     next_ready = 1'b1;
   endfunction
 
-  // off-plate and third-head passes of one pose, where the bench can tell
+  // predicted off-plate and third-head passes
   function automatic void pose_events(int content, output int off, output int third, output bit known);
     off = 0;
     third = 0;
@@ -995,7 +995,7 @@ module ordesa_mce_tb;
     end
   endfunction
 
-  // one request on the ring, under the ordering rule
+  // one ring request
   task automatic ring_transact(input int hop, input logic [7:0] command, input logic [15:0] address,
                                input logic [63:0] data, input longint start_cycle, input int length,
                                output transfer_t transfer);
@@ -1208,7 +1208,7 @@ module ordesa_mce_tb;
     end
   endfunction
 
-  // reads of everything but STATUS
+  // register and map reads
   function automatic void read_check(transfer_t transfer, logic [15:0] address);
     logic [7:0] allowed;
     logic [63:0] data;
@@ -1385,7 +1385,7 @@ module ordesa_mce_tb;
     transfer = op_transfer;
   endtask
 
-  // an ordinary request to the engine: one reply, well formed, in time
+  // requests to the engine
   task automatic access(input logic [7:0] command, input logic [15:0] address, input logic [63:0] data,
                         input longint start_cycle, output transfer_t transfer, output bit ok);
     master_request(OP_ACCESS, 0, command, address, data, start_cycle, 12);
@@ -1438,7 +1438,7 @@ module ordesa_mce_tb;
     reg_read(THIRD_HEAD_COUNT, data, outcome);
   endtask
 
-  // a whole configuration set into the idle set, in random order
+  // idle set load
   task automatic load_config(input int which, input bit garbage);
     int order [CONFIG_REGISTERS];
     int swap;
@@ -1496,7 +1496,7 @@ module ordesa_mce_tb;
     end
   endfunction
 
-  // map writes: every word, or those within the poses' reach that differ from the bench's model
+  // map load, whole or within the poses' reach
   task automatic load_map(input int which, input bit only_touched);
     logic [63:0] word;
     logic [7:0] outcome;
@@ -1614,7 +1614,7 @@ module ordesa_mce_tb;
     reset_pulse(kind, length_ns);
   endtask
 
-  // the first run step: both resets at the minimum length from whatever state the engine powered up in
+  // power-up reset
   task automatic start_run();
     logic [7:0] value;
     logic [7:0] outcome;
@@ -1799,7 +1799,7 @@ module ordesa_mce_tb;
     end
     stop_poses();
 
-    // valid toggling at random, with other data while the engine is not ready
+    // random valid
     start_stream(SOURCE_CASE, case_count, DRIVE_RANDOM, 30);
     wait_poses_sent();
     stop_poses();
@@ -1821,7 +1821,7 @@ module ordesa_mce_tb;
     start_stream(SOURCE_CASE, case_count, DRIVE_RANDOM, 60);
     wait_poses_sent();
 
-    // map writes between the lookups of shared plates
+    // map writes during shared lookups
     start_stream(SOURCE_CASE, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
     map_writes_in_traffic(96);
     stop_poses();
@@ -1848,7 +1848,7 @@ module ordesa_mce_tb;
     read_status(value, outcome);
     check_counters();
 
-    // a second pass adds the same counts
+    // second pass
     start_stream(SOURCE_CASE, case_count, DRIVE_RANDOM, 50);
     wait_poses_sent();
     stop_poses();
@@ -1884,7 +1884,7 @@ module ordesa_mce_tb;
     logic [15:0] unmapped_reads [8];
     logic [7:0] commands [5];
 
-    // the bench's node, one hop beyond the engine
+    // second node
     address = 16'(random32());
     value = random64();
     transact(1, WRITE, address, value, 0, 12, transfer);
@@ -1896,7 +1896,7 @@ module ordesa_mce_tb;
       fail($sformatf("a read from the second node returned 0x%016h, expected 0x%016h", transfer.data, value));
     end
 
-    // requests for nodes beyond the ring return to the master, and the engine acts on none
+    // requests past the last node
     word_x = untouched_word();
     reg_write(word_x, random64(), outcome);
     transact(2, WRITE, word_x, ~map_model[word_x], 0, 12, transfer);
@@ -1929,7 +1929,7 @@ module ordesa_mce_tb;
     read_ident();
     read_status(status_value, outcome);
 
-    // packets of the wrong length are dropped and flagged
+    // wrong lengths
     data = ~map_model[word_x];
     transact(0, WRITE, word_x, data, 0, 11, transfer);
     if (transfer.got || transfer.engine_sent) begin
@@ -1944,7 +1944,7 @@ module ordesa_mce_tb;
     read_status(status_value, outcome);
     read_status(status_value, outcome);
 
-    // a second request while the engine is still busy with the first
+    // request while busy
     word_y = untouched_word();
     while (word_y == word_x) begin
       word_y = untouched_word();
@@ -2066,12 +2066,12 @@ module ordesa_mce_tb;
 
     ring_protocol_checks();
 
-    // the idle set still holds the second configuration whole
+    // second set kept whole
     commit_expecting(DONE);
     step_clk(3 * LATENCY);
     stop_poses();
 
-    // map words written during traffic, then the whole map read back
+    // map load during traffic, whole-map read back
     folder = "tests/cases/mapload/";
     read_poses({folder, "poses.hex"});
     read_table({folder, "expected.hex"}, 0);
@@ -2121,7 +2121,7 @@ module ordesa_mce_tb;
     reset_pulse(kind, RESET_NS);
   endtask
 
-  // one ring transfer with a reset asserted in one of its ring cycles
+  // reset in one cycle of a transfer
   task automatic reset_trial(input int kind, input int offset, input bit is_write, input logic [15:0] word,
                              input logic [15:0] other);
     transfer_t transfer;
