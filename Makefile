@@ -88,3 +88,26 @@ picture: place
 
 clean:
 	rm -rf $(FLOW_BUILD)
+
+# continuous integration: the model, the bench and mutants, and the flow
+# through global placement with its checks
+CI_OUT := build/ci
+GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci ci-model ci-bench ci-place
+
+ci: ci-model ci-bench ci-place
+
+ci-model:
+	python3 model/selftest.py
+	python3 model/accuracy.py
+	python3 model/gen_vectors.py --check
+	python3 model/schedule.py --check
+	python3 model/gen_rtl_pkg.py --check
+
+ci-bench:
+	signoff run signoff/ordesa_mce.toml --only lock,design,bench,mutants --out $(CI_OUT)/bench
+
+ci-place: ci-flow
+	signoff run signoff/ordesa_mce.toml --early $(GLOBAL_PLACED) --out $(CI_OUT)/early
+	scripts/check_floorplan $(GLOBAL_PLACED)

@@ -21,24 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "ring_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ordesa_mce_tb",
-    "files": ["tb/ordesa_mce_tb_pkg.sv", "tb/ordesa_mce_tb_node.sv", "tb/ordesa_mce_tb.sv"],
+    "files": [
+      "tb/ordesa_mce_tb_pkg.sv",
+      "tb/ordesa_mce_tb_node.sv",
+      "tb/ordesa_mce_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 25,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=isolated +seed=2",
+      "+test=pairs +seed=3",
+      "+test=edges +seed=4",
+      "+test=ring +seed=5",
+      "+test=reset +seed=6",
+      "+test=reset_write +seed=7",
+      "+test=reset_read +seed=8",
+      "+test=reset_map +seed=9",
+      "+test=reset_commit +seed=10",
+      "+test=reset +seed=11",
+      "+test=reset_write +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mce_fixed.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_cycles_per_pose", "claimed": 12},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_pose",
+    "claimed": 12
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

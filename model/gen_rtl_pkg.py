@@ -1,4 +1,5 @@
-"""Writes rtl/mce_pkg.sv from the frozen widths in model/widths.py."""
+"""Writes rtl/mce_pkg.sv from the frozen widths in model/widths.py, or with
+--check fails unless the committed file equals what it would write."""
 
 import sys
 from pathlib import Path
@@ -38,8 +39,16 @@ endpackage
 def main():
     text = TEMPLATE.format(rz_drop=widths.RZ_DROP, frac_bits=widths.FRAC_BITS,
                            row_frac=widths.ROW_FRAC, part_drop=widths.PART_DROP)
-    (ROOT / "rtl" / "mce_pkg.sv").write_text(text)
+    target = ROOT / "rtl" / "mce_pkg.sv"
+    if "--check" in sys.argv:
+        if target.read_text() != text:
+            print("rtl/mce_pkg.sv differs from model/widths.py")
+            return 1
+        print("rtl/mce_pkg.sv matches model/widths.py")
+        return 0
+    target.write_text(text)
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

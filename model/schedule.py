@@ -7,6 +7,7 @@ SystemVerilog package rtl/mce_sched_pkg.sv for the built configuration.
     python3 model/schedule.py            search and report
     python3 model/schedule.py --write    also write rtl/mce_sched_pkg.sv and
                                          tests/cases/schedule.txt
+    python3 model/schedule.py --check    fail unless those files equal the search's
 """
 
 import itertools
@@ -604,6 +605,9 @@ def write_package(result, gap, multipliers):
     (ROOT / "tests" / "cases" / "schedule.txt").write_text("\n".join(text) + "\n")
 
 
+PACKAGE_FILES = ("rtl/mce_sched_pkg.sv", "tests/cases/schedule.txt")
+
+
 def main():
     results = report()
     found = results[BUILT_MULTIPLIERS]
@@ -618,6 +622,16 @@ def main():
         return 1
     if "--write" in sys.argv:
         write_package(result, gap, BUILT_MULTIPLIERS)
+    if "--check" in sys.argv:
+        committed = [(ROOT / name).read_text() for name in PACKAGE_FILES]
+        write_package(result, gap, BUILT_MULTIPLIERS)
+        rebuilt = [(ROOT / name).read_text() for name in PACKAGE_FILES]
+        for name, old, new in zip(PACKAGE_FILES, committed, rebuilt):
+            if old != new:
+                (ROOT / name).write_text(old)
+                print("%s differs from the search's result" % name)
+                return 1
+        print("generated schedule files match the search")
     return 0
 
 
