@@ -299,8 +299,166 @@ def mapload_case():
             "counts.hex": count_lines(results, results_b)}
 
 
+# rough maps and full-scale coefficients at the top corner of the pose range
+TOP = (1 << 31) - 1
+ROUGH_PITCH = 24
+ROUGH_ARM = 1 << 28
+ROUGH_PLATE_Y = 1 << 27
+
+
+def rough_maps(rng):
+    """nodes over the whole 16-bit range, a quarter of them at its ends"""
+    shape = (fixed.PLATES, geometry.NODE_ROWS, geometry.NODE_COLUMNS)
+    layers = []
+    for _ in range(2):
+        nodes = rng.integers(-32768, 32767, shape, endpoint=True)
+        ends = rng.random(shape) < 0.25
+        nodes[ends] = rng.choice([-32768, 32767], int(ends.sum()))
+        layers.append(nodes)
+    return geometry.map_words(*layers)
+
+
+def full_scale(row, head, parity):
+    """in-plane and vertical coefficient of one solve row and lane
+
+    Where both are -32768 the lane's sum of products is -2^15 (c + w), which is a rounding
+    tie of the partial whenever c + w is odd. The other cells mix the largest magnitudes
+    of both signs, which fill the partial's low bits."""
+    if (row + head + parity) % 2 == 0:
+        return -32768, -32768
+    if (row + 2 * head) % 4 < 2:
+        return 32767, -32767
+    return -32767, 32767
+
+
+def rough_config(parity):
+    # head h sits over the middle of plate h at the pose (TOP, TOP); plates 1 and 2 lie
+    # past 2^31 in x and plates 2 and 3 in y, so those heads' points need a 33rd bit
+    width = fixed.CELL_COLUMNS << ROUGH_PITCH
+    config = fixed.Config(
+        head_ox=[-ROUGH_ARM, ROUGH_ARM, ROUGH_ARM, -ROUGH_ARM],
+        head_oy=[-ROUGH_PLATE_Y, -ROUGH_PLATE_Y, ROUGH_PLATE_Y, ROUGH_PLATE_Y],
+        head_ax=[32767 if (head + parity) % 2 else -32768 for head in range(fixed.HEADS)],
+        head_ay=[-32768 if (head + parity) % 2 else 32767 for head in range(fixed.HEADS)],
+        solve3=[[full_scale(row, head, parity)[0] for head in range(fixed.HEADS)] for row in range(3)],
+        solve6_c=[[full_scale(row, head, parity)[0] for head in range(fixed.HEADS)] for row in range(6)],
+        solve6_w=[[full_scale(row, head, parity)[1] for head in range(fixed.HEADS)] for row in range(6)],
+        plate_x0=[TOP - width, TOP, TOP, TOP - width],
+        plate_y0=[TOP - 2 * ROUGH_PLATE_Y, TOP - 2 * ROUGH_PLATE_Y, TOP, TOP],
+        pitch=ROUGH_PITCH,
+
+        # the smallest legal scale passes every bit of the summed partials to the pose
+        scale3=[16] * 3,
+        scale6=[16] * 6,
+    )
+    config.check()
+    return config
+
+
+def extreme_axis(rng):
+    kind = rng.integers(0, 6)
+    if kind == 0:
+        return TOP - int(rng.integers(0, 1 << 17))
+    if kind == 1:
+        return -TOP - 1 + int(rng.integers(0, 1 << 17))
+    if kind == 2:
+        return int(rng.choice([TOP, -TOP - 1, 0, -1]))
+    return int(rng.integers(-TOP - 1, TOP, endpoint=True))
+
+
+def own_plates(pose, config, words):
+    estimates = []
+    fixed.correct_pose(pose, config, words, estimates=estimates)
+    for estimate in estimates:
+        places, served = fixed.place_heads(estimate, config, fixed.frozen_widths())
+        if [place[0] if place else None for place in places] != list(range(fixed.HEADS)) or not all(served):
+            return False
+    return True
+
+
+def final_ties(poses, config, words):
+    """(row, lane) pairs whose final partial meets a rounding tie in some pose"""
+    widths = fixed.frozen_widths()
+    half = 1 << (widths.part_drop - 1)
+    ties = set()
+    for pose in poses:
+        estimates = []
+        fixed.correct_pose(pose, config, words, estimates=estimates)
+        corrections, _, _ = fixed.lane_corrections(estimates[-1], config, words, widths)
+        for head, (c, w) in enumerate(corrections):
+            for row in range(6):
+                product = config.solve6_c[row][head] * c + config.solve6_w[row][head] * w
+                if abs(product) % (2 * half) == half:
+                    ties.add((row, head))
+    return ties
+
+
+def rough_case():
+    configs = [rough_config(0), rough_config(1)]
+    words = rough_maps(np.random.default_rng(107))
+    rng = np.random.default_rng(207)
+    widths = fixed.frozen_widths()
+    step = 1 << (ROUGH_PITCH - widths.frac_bits)
+    cell = 1 << ROUGH_PITCH
+    poses = []
+
+    # anywhere in four cells of every plate, with x or y within 2^15 of the top in two
+    # thirds of them, where the corrected value can saturate
+    while len(poses) < 48:
+        reach = [4 * cell, 4 * cell]
+        if len(poses) % 3 < 2:
+            reach[len(poses) % 3] = 1 << 15
+        pose = [TOP - int(rng.integers(0, limit)) for limit in reach]
+        pose += [extreme_axis(rng) for _ in range(4)]
+        if all(own_plates(pose, config, words) for config in configs):
+            poses.append(pose)
+
+    # final-pass lookup points exactly on a rounding tie of plate select, or one unit
+    # below it, so that a change of one unit in the iterated pose moves the cell fraction
+    aimed = 0
+    while aimed < 64:
+        config = configs[aimed // 32]
+        head = aimed % 4
+        below_x = (aimed // 4) % 2
+        below_y = (aimed // 8) % 2
+        column = int(rng.integers(12 * 64, 15 * 64))
+        row = int(rng.integers(4 * 64, 7 * 64))
+        target_x = config.plate_x0[head] + column * step + step // 2 - below_x
+        target_y = config.plate_y0[head] + row * step + step // 2 - below_y
+        start = [TOP - 2 * cell, TOP - 2 * cell] + [extreme_axis(rng) for _ in range(3)]
+        start.append(int(rng.integers(-(1 << 17), 1 << 17)))
+        try:
+            pose = aim(config, words, start, head, target_x, target_y, fixed.PASSES)
+        except RuntimeError:
+            continue
+        if not -TOP - 1 <= pose[0] <= TOP or not -TOP - 1 <= pose[1] <= TOP:
+            continue
+        if not all(own_plates(pose, other, words) for other in configs):
+            continue
+        poses.append(pose)
+        aimed += 1
+
+    results = [run(poses, config, words) for config in configs]
+    assert all(result[1] == 0 and result[2] == 0 for config_results in results for result in config_results)
+    for config_results in results:
+        outputs = [result[0] for result in config_results]
+        assert any(output[0] == TOP for output in outputs) and any(output[1] == TOP for output in outputs)
+        assert any(axis == TOP for output in outputs for axis in output[2:])
+        assert any(axis == -TOP - 1 for output in outputs for axis in output[2:])
+
+    # every lane's final partial of every row meets a tie in one set or the other
+    ties = final_ties(poses, configs[0], words) | final_ties(poses, configs[1], words)
+    assert len(ties) == 6 * fixed.HEADS, sorted(ties)
+    return {"config_a.hex": config_lines(configs[0]), "config_b.hex": config_lines(configs[1]),
+            "map.hex": map_lines(words),
+            "poses.hex": [pose_line(index, pose) for index, pose in enumerate(poses)],
+            "expected_a.hex": table_lines(poses, results[0]),
+            "expected_b.hex": table_lines(poses, results[1]),
+            "counts.hex": count_lines(*results)}
+
+
 BUILDERS = {"workload": workload_case, "pairs": pairs_case, "edges": edges_case,
-            "commit": commit_case, "mapload": mapload_case}
+            "commit": commit_case, "mapload": mapload_case, "rough": rough_case}
 
 
 def main():
