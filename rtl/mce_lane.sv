@@ -319,19 +319,67 @@ module mce_lane
   logic [FRAC_BITS-1:0] select_u;
   logic [FRAC_BITS-1:0] select_v;
 
-  // the point rounded to 2^-FRAC_BITS of a pitch is tested and split by
-  // masks, so no full-width shifter is needed per plate
-  logic [4:0]                     cell_shift;
-  logic signed [OFFSET_WIDTH-1:0] cell_half;
-  logic [OFFSET_WIDTH-1:0]        col_mask;
-  logic [OFFSET_WIDTH-1:0]        row_mask;
+  // plate select without a carry chain
+  // rnd(d, s) is (d >>> s) plus a carry that bit s - 1 and the bits below it
+  // decide, so the offset is only shifted, tested by masks and incremented
+  // in its 11-bit field. The masks follow PITCH alone, so they are
+  // configuration and have two cycles.
+  localparam int X_FIELD = FRAC_BITS + 5;
+  localparam int Y_FIELD = FRAC_BITS + 4;
+
+  logic [1:0][4:0]              set_shift;
+  logic [1:0][OFFSET_WIDTH-1:0] set_half;
+  logic [1:0][OFFSET_WIDTH-1:0] set_below_half;
+  logic [1:0][OFFSET_WIDTH-1:0] set_from_shift;
+  logic [1:0][OFFSET_WIDTH-1:0] set_above_x;
+  logic [1:0][OFFSET_WIDTH-1:0] set_above_y;
 
   always_comb begin
-    cell_shift = (pitch[plate_set] > 5'(FRAC_BITS)) ? pitch[plate_set] - 5'(FRAC_BITS) : 5'd0;
-    cell_half = (cell_shift == 5'd0) ? '0 : (OFFSET_WIDTH'(1) <<< (cell_shift - 5'd1));
-    col_mask = ~((OFFSET_WIDTH'(1) << (cell_shift + 5'(FRAC_BITS + 5))) - 1'b1);
-    row_mask = ~((OFFSET_WIDTH'(1) << (cell_shift + 5'(FRAC_BITS + 4))) - 1'b1);
+    for (int set = 0; set < 2; set++) begin
+      set_shift[set] = (pitch[set] > 5'(FRAC_BITS)) ? pitch[set] - 5'(FRAC_BITS) : 5'd0;
+      for (int b = 0; b < OFFSET_WIDTH; b++) begin
+        set_half[set][b] = (b + 1 == int'(set_shift[set]));
+        set_below_half[set][b] = (b + 1 < int'(set_shift[set]));
+        set_from_shift[set][b] = (b >= int'(set_shift[set]));
+        set_above_x[set][b] = (b >= int'(set_shift[set]) + X_FIELD);
+        set_above_y[set][b] = (b >= int'(set_shift[set]) + Y_FIELD);
+      end
+    end
   end
+
+  logic [4:0]              cell_shift;
+  logic [OFFSET_WIDTH-1:0] half_bit;
+  logic [OFFSET_WIDTH-1:0] below_half;
+  logic [OFFSET_WIDTH-1:0] from_shift;
+  logic [OFFSET_WIDTH-1:0] above_x;
+  logic [OFFSET_WIDTH-1:0] above_y;
+
+  assign cell_shift = set_shift[plate_set];
+  assign half_bit = set_half[plate_set];
+  assign below_half = set_below_half[plate_set];
+  assign from_shift = set_from_shift[plate_set];
+  assign above_x = set_above_x[plate_set];
+  assign above_y = set_above_y[plate_set];
+
+  // rounded offset's field and whether the offset is within it
+  function automatic logic [X_FIELD:0] round_split(input logic [OFFSET_WIDTH-1:0] offset, input int width,
+                                              input logic [OFFSET_WIDTH-1:0] above);
+    logic               round_up;
+    logic [X_FIELD-1:0] high_part;
+    logic [X_FIELD:0]   field_sum;
+    logic               on_grid;
+    logic               minus_one;
+
+    round_up = |(offset & half_bit) && (!offset[OFFSET_WIDTH-1] || |(offset & below_half));
+    high_part = X_FIELD'(offset >> cell_shift);
+    if (width < X_FIELD) begin
+      high_part[X_FIELD-1] = 1'b0;
+    end
+    field_sum = {1'b0, high_part} + (X_FIELD + 1)'(round_up);
+    minus_one = &(offset | ~from_shift);
+    on_grid = (((offset & above) == '0) && !field_sum[width]) || (minus_one && round_up);
+    return {on_grid, field_sum[X_FIELD-1:0]};
+  endfunction
 
   logic select_clk;
 
@@ -343,35 +391,25 @@ module mce_lane
   );
 
   always_ff @(posedge select_clk) begin
-    logic                           found;
-    logic [1:0]                     plate;
-    logic [FRAC_BITS+4:0]           x_field;
-    logic [FRAC_BITS+3:0]           y_field;
-    logic signed [OFFSET_WIDTH-1:0] dx;
-    logic signed [OFFSET_WIDTH-1:0] dy;
-    logic [FRAC_BITS+4:0]           x_cell;
-    logic [FRAC_BITS+3:0]           y_cell;
-    logic                           in_x;
-    logic                           in_y;
+    logic               found;
+    logic [1:0]         plate;
+    logic [X_FIELD:0]   x_split;
+    logic [X_FIELD:0]   y_split;
+    logic [X_FIELD-1:0] x_field;
+    logic [X_FIELD-1:0] y_field;
 
     found = 1'b0;
     plate = '0;
     x_field = '0;
     y_field = '0;
     for (int p = 3; p >= 0; p--) begin
-      dx = offset_x[p];
-      dy = offset_y[p];
-      dx = dx + cell_half - ((dx[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
-      dy = dy + cell_half - ((dy[OFFSET_WIDTH-1] && cell_shift != 5'd0) ? OFFSET_WIDTH'(1) : OFFSET_WIDTH'(0));
-      x_cell = (FRAC_BITS + 5)'(dx >> cell_shift);
-      y_cell = (FRAC_BITS + 4)'(dy >> cell_shift);
-      in_x = !dx[OFFSET_WIDTH-1] && ((dx & col_mask) == '0);
-      in_y = !dy[OFFSET_WIDTH-1] && ((dy & row_mask) == '0) && (y_cell[FRAC_BITS+3:FRAC_BITS] != 4'd15);
-      if (in_x && in_y) begin
+      x_split = round_split(offset_x[p], X_FIELD, above_x);
+      y_split = round_split(offset_y[p], Y_FIELD, above_y);
+      if (x_split[X_FIELD] && y_split[X_FIELD] && y_split[Y_FIELD-1:FRAC_BITS] != 4'd15) begin
         found = 1'b1;
         plate = 2'(p);
-        x_field = x_cell;
-        y_field = y_cell;
+        x_field = x_split[X_FIELD-1:0];
+        y_field = y_split[X_FIELD-1:0];
       end
     end
     select_on <= found;
