@@ -448,6 +448,14 @@ module ordesa_mce_tb;
       x = case_poses[i][31:0];
       y = case_poses[i][63:32];
       rz = case_poses[i][191:160];
+
+      // the lookup halves Rz and saturates it to 18 bits before the arm multiply
+      if (rz > 32'sd262142) begin
+        rz = 32'sd262142;
+      end else if (rz < -32'sd262144) begin
+        rz = -32'sd262144;
+      end
+
       for (int head = 0; head < 4; head++) begin
         px = real'(x) + real'(signed'(values[19 * head][31:0])) + real'(rz) * real'(signed'(values[19 * head + 2][15:0])) / 32768.0;
         py = real'(y) + real'(signed'(values[19 * head + 1][31:0])) + real'(rz) * real'(signed'(values[19 * head + 3][15:0])) / 32768.0;
@@ -1824,6 +1832,46 @@ module ordesa_mce_tb;
     // map writes during shared lookups
     start_stream(SOURCE_CASE, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
     map_writes_in_traffic(96);
+    stop_poses();
+    read_status(value, outcome);
+    check_counters();
+
+    stream_rough_case();
+  endtask
+
+  // rough maps and full-scale coefficients, which bring the low bits of every partial to the pose
+  task automatic stream_rough_case();
+    string folder;
+    logic [7:0] value;
+    logic [7:0] outcome;
+
+    folder = "tests/cases/rough/";
+    read_poses({folder, "poses.hex"});
+    read_table({folder, "expected_a.hex"}, 0);
+    read_table({folder, "expected_b.hex"}, 1);
+    read_map({folder, "map.hex"}, 0);
+    read_config_file({folder, "config_a.hex"}, 0);
+    read_config_file({folder, "config_b.hex"}, 1);
+    read_counts({folder, "counts.hex"});
+
+    // the active set still holds the earlier case, which config_first no longer describes
+    set_content[active_set] = CONTENT_MIXED;
+    clear_touched();
+    mark_touched(0);
+    mark_touched(1);
+    load_map(MAP_FIRST, 1'b1);
+    map_state = MAP_FIRST;
+    load_config(CONTENT_FIRST, 1'b0);
+    commit_expecting(DONE);
+
+    // set a at full rate, then set b committed behind it and streamed with gaps
+    case_index = 0;
+    start_stream(SOURCE_CASE, case_count, DRIVE_STREAM, 100);
+    wait_poses_sent();
+    load_config(CONTENT_SECOND, 1'b1);
+    commit_expecting(DONE);
+    start_stream(SOURCE_CASE, case_count, DRIVE_RANDOM, 50);
+    wait_poses_sent();
     stop_poses();
     read_status(value, outcome);
     check_counters();
