@@ -31,12 +31,12 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # synthesis
-# Booth multipliers and the default adders, mapped by ABC's area script: of
-# the four recipes tried this gave the fewest cells (runs/synthesis.rst).
+# Booth multipliers, Kogge-Stone carries and ABC's speed script: the area
+# script keeps ripple carries, which placed plate select and the multiply-add
+# units at twice the period (runs/synthesis.rst).
 export ABC_CLOCK_PERIOD_IN_PS = 7518
-export SYNTH_ARGS =
-export SYNTH_OPERATIONS_ARGS = -booth
-export ABC_AREA = 1
+export SYNTH_ARGS = -booth
+export ABC_AREA = 0
 export REMOVE_ABC_BUFFERS = 1
 
 # The metrics reports time the whole block at every stage, which costs minutes
