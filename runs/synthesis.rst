@@ -50,5 +50,12 @@ The flow's default adds a Kogge-Stone carry map to every adder. The design has a
      - 89,464
      - 1.35
      - 12,147
+   * - B on the clock-gated RTL
+     - f0c370b
+     - 184,885
+     - 95,779
+     - 89,106
+     - 1.44
+     - 12,147
 
-Recipe C gives the fewest cells and the least area, so flow/config.mk uses it. Clock gates on the lanes' stage registers, the pose store and the output register took the place of the hold multiplexers and cut 13,900 cells; the netlist then has 260 clock gates, those of the configuration fields included. The design still holds 2.8 times the planned 32,000 cells: the specification's size section gives the count by unit. Timing of the recipes was not compared; placement decides it.
+Recipe C gives the fewest cells and the least area, and was placed first (trial placement 2, commit 8c8ba22): setup WNS -10.52 ns, with plate select arriving at 17.6 ns through chains of two-input gates, the ripple carries that ABC's area script keeps. Recipe B, with Kogge-Stone carries and the speed script, gives about the same count on the clock-gated RTL, so flow/config.mk uses it (trial placement 3). Clock gates on the lanes' stage registers, the pose store and the output register took the place of the hold multiplexers and cut 13,900 cells; the netlist then has 260 clock gates, those of the configuration fields included. The design still holds 2.8 times the planned 32,000 cells: the specification's size section gives the count by unit.
