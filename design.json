@@ -11,6 +11,8 @@
     "rtl/mce_sram.sv",
     "rtl/mce_bank.sv",
     "rtl/mce_xbar.sv",
+    "rtl/mce_adder.sv",
+    "rtl/mce_mac.sv",
     "rtl/mce_lane.sv",
     "rtl/mce_sched.sv",
     "rtl/mce_reduce.sv",

@@ -74,8 +74,8 @@ module mce_lane
       return value;
     end
     half = 33'(1) <<< (shift - 1);
-    negative = value[32] ? 33'(1) : 33'(0);
-    return (value + half - negative) >>> shift;
+    negative = value[32] ? half - 33'(1) : half;
+    return (value + negative) >>> shift;
   endfunction
 
   // stage fire and set registers
@@ -275,9 +275,11 @@ module mce_lane
     if (shift == 0) begin
       return value;
     end
+    // half, or half less one for a negative value, as one operand, so that
+    // the sum stays a two-operand adder
     half = MAC_WIDTH'(1) <<< (shift - 1);
-    negative = value[MAC_WIDTH-1] ? MAC_WIDTH'(1) : MAC_WIDTH'(0);
-    return (value + half - negative) >>> shift;
+    negative = value[MAC_WIDTH-1] ? half - MAC_WIDTH'(1) : half;
+    return (value + negative) >>> shift;
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -299,16 +301,68 @@ module mce_lane
     .gated_clk(lookup_clk)
   );
 
-  always_ff @(posedge lookup_clk) begin
-    logic signed [OFFSET_WIDTH-1:0] rotation_x;
-    logic signed [OFFSET_WIDTH-1:0] rotation_y;
+  // rotation terms, rounded
+  logic [1:0][MAC_WIDTH-1:0] rotation_product;
+  logic [1:0][MAC_WIDTH-1:0] rotation_bias;
+  logic [1:0][MAC_WIDTH-1:0] rotation_sum;
+  logic [1:0][OFFSET_WIDTH-1:0] rotation;
 
-    rotation_x = OFFSET_WIDTH'(round_shift(pick_product(lk_source_x, product), T_SHIFT));
-    rotation_y = OFFSET_WIDTH'(round_shift(pick_product(lk_source_y, product), T_SHIFT));
-    for (int p = 0; p < 4; p++) begin
-      offset_x[p] <= OFFSET_WIDTH'(pose_qx) + rotation_x - OFFSET_WIDTH'(signed'(plate_x0[lookup_set][p]));
-      offset_y[p] <= OFFSET_WIDTH'(pose_qy) + rotation_y - OFFSET_WIDTH'(signed'(plate_y0[lookup_set][p]));
+  assign rotation_product[0] = pick_product(lk_source_x, product);
+  assign rotation_product[1] = pick_product(lk_source_y, product);
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_rotation
+    // rnd adds half less one for a negative product, then shifts
+    assign rotation_bias[axis] = MAC_WIDTH'(1 << (T_SHIFT - 1)) - MAC_WIDTH'(rotation_product[axis][MAC_WIDTH-1]);
+
+    mce_adder #(
+      .WIDTH(MAC_WIDTH)
+    ) u_round (
+      .a(rotation_product[axis]),
+      .b(rotation_bias[axis]),
+      .carry_in(1'b0),
+      .sum(rotation_sum[axis])
+    );
+
+    assign rotation[axis] = OFFSET_WIDTH'(signed'(rotation_sum[axis]) >>> T_SHIFT);
+  end
+
+  // pose plus rotation less each plate's origin, in carry-save form first
+  logic [3:0][OFFSET_WIDTH-1:0] next_offset_x;
+  logic [3:0][OFFSET_WIDTH-1:0] next_offset_y;
+
+  for (genvar p = 0; p < 4; p++) begin : g_offset
+    logic [1:0][OFFSET_WIDTH-1:0] origin;
+    logic [1:0][OFFSET_WIDTH-1:0] base;
+    logic [1:0][OFFSET_WIDTH-1:0] save_sum;
+    logic [1:0][OFFSET_WIDTH-1:0] save_carry;
+    logic [1:0][OFFSET_WIDTH-1:0] offset;
+
+    assign origin[0] = ~OFFSET_WIDTH'(signed'(plate_x0[lookup_set][p]));
+    assign origin[1] = ~OFFSET_WIDTH'(signed'(plate_y0[lookup_set][p]));
+    assign base[0] = OFFSET_WIDTH'(pose_qx);
+    assign base[1] = OFFSET_WIDTH'(pose_qy);
+
+    for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+      assign save_sum[axis] = base[axis] ^ rotation[axis] ^ origin[axis];
+      assign save_carry[axis] = ((base[axis] & rotation[axis]) | (base[axis] & origin[axis]) | (rotation[axis] & origin[axis])) << 1;
+
+      mce_adder #(
+        .WIDTH(OFFSET_WIDTH)
+      ) u_sum (
+        .a(save_sum[axis]),
+        .b(save_carry[axis]),
+        .carry_in(1'b1),
+        .sum(offset[axis])
+      );
     end
+
+    assign next_offset_x[p] = offset[0];
+    assign next_offset_y[p] = offset[1];
+  end
+
+  always_ff @(posedge lookup_clk) begin
+    offset_x <= next_offset_x;
+    offset_y <= next_offset_y;
   end
 
   // plate select
@@ -812,7 +866,16 @@ module mce_lane
       end
     end
 
-    assign mac_result[m] = MAC_WIDTH'(a * b) + c;
+    mce_mac #(
+      .A_BITS(A_WIDTH),
+      .B_BITS(B_WIDTH),
+      .WIDTH(MAC_WIDTH)
+    ) u_mac (
+      .a(a),
+      .b(b),
+      .c(c),
+      .result(mac_result[m])
+    );
 
     always_ff @(posedge clk) begin
       product[m] <= mac_result[m];

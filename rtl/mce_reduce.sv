@@ -94,19 +94,45 @@ module mce_reduce
     .gated_clk(tree_clk)
   );
 
-  always_ff @(posedge tree_clk) begin
-    for (int i = 0; i < 3; i++) begin
-      logic signed [SUM_WIDTH-1:0] total;
-      logic [2:0]                  ties;
+  // four partials and the negated tie count in carry-save form, then one adder
+  logic [2:0][SUM_WIDTH-1:0] tree_total;
 
-      total = '0;
-      ties = '0;
-      for (int h = 0; h < 4; h++) begin
-        total = total + SUM_WIDTH'(signed'(partial[h][i]));
-        ties = ties + 3'(partial_tie[h][i]);
-      end
-      tsum_q[i] <= total - SUM_WIDTH'(ties);
+  for (genvar i = 0; i < 3; i++) begin : g_tree
+    logic [4:0][SUM_WIDTH-1:0] operand;
+    logic [2:0]                ties;
+    logic [SUM_WIDTH-1:0]      sum_a;
+    logic [SUM_WIDTH-1:0]      carry_a;
+    logic [SUM_WIDTH-1:0]      sum_b;
+    logic [SUM_WIDTH-1:0]      carry_b;
+    logic [SUM_WIDTH-1:0]      sum_c;
+    logic [SUM_WIDTH-1:0]      carry_c;
+
+    assign ties = 3'(partial_tie[0][i]) + 3'(partial_tie[1][i]) + 3'(partial_tie[2][i]) + 3'(partial_tie[3][i]);
+
+    for (genvar h = 0; h < 4; h++) begin : g_lane
+      assign operand[h] = SUM_WIDTH'(signed'(partial[h][i]));
     end
+    assign operand[4] = ~SUM_WIDTH'(ties);
+
+    assign sum_a = operand[0] ^ operand[1] ^ operand[2];
+    assign carry_a = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
+    assign sum_b = sum_a ^ carry_a ^ operand[3];
+    assign carry_b = ((sum_a & carry_a) | (sum_a & operand[3]) | (carry_a & operand[3])) << 1;
+    assign sum_c = sum_b ^ carry_b ^ operand[4];
+    assign carry_c = ((sum_b & carry_b) | (sum_b & operand[4]) | (carry_b & operand[4])) << 1;
+
+    mce_adder #(
+      .WIDTH(SUM_WIDTH)
+    ) u_adder (
+      .a(sum_c),
+      .b(carry_c),
+      .carry_in(1'b1),
+      .sum(tree_total[i])
+    );
+  end
+
+  always_ff @(posedge tree_clk) begin
+    tsum_q <= tree_total;
   end
 
   // scale, round and subtract from the input pose
@@ -150,8 +176,8 @@ module mce_reduce
       shift = (exponent < 0) ? '0 : SHIFT_WIDTH'(exponent);
       half = (shift == '0) ? '0 : (SUM_WIDTH'(1) <<< (shift - 1'b1));
       sum = tsum_q[i];
-      negative = sum[SUM_WIDTH-1] ? SUM_WIDTH'(1) : SUM_WIDTH'(0);
-      delta = (shift == '0) ? sum : ((sum + half - negative) >>> shift);
+      negative = sum[SUM_WIDTH-1] ? half - SUM_WIDTH'(1) : half;
+      delta = (shift == '0) ? sum : ((sum + negative) >>> shift);
       difference = (SUM_WIDTH + 33)'(signed'(pose_axis[i])) - (SUM_WIDTH + 33)'(delta);
       if (difference > (SUM_WIDTH + 33)'(32'sh7fffffff)) begin
         result[i] = 32'h7fffffff;
