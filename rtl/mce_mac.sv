@@ -22,7 +22,7 @@ module mce_mac #(
     logic [WIDTH-1:0]  multiple;
     logic [WIDTH-1:0]  plus_ones;
 
-    digits = {(2 * DIGITS + 1)'(a), 1'b0};
+    digits = {(2 * DIGITS)'(a), 1'b0};
     plus_ones = '0;
     for (int d = 0; d < DIGITS; d++) begin
       logic [2:0] code;
