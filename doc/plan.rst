@@ -550,3 +550,69 @@ Scan and clock gating
 ---------------------
 
 Every flip-flop is a scan flip-flop in the layout. The chains are stitched by location: chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops, and no chain ends on the first stage of a synchroniser. ``scan_en`` is the shift enable and ``test_mode`` bypasses the reset synchronisers. Every configuration field has its own clock gate (``mce_clock_gate`` around sg13g2_slgcp_1), enabled by its write, whose test enable is ``scan_en``, so the gates are transparent in shift.
+
+Size
+----
+
+The plan estimated about 32,000 cells. The design holds about 2.8 times that, because each lane needs four multiply-add units with their operand selects, two configuration sets, and a register for every stage of a 16-cycle iteration and of the final pass. Nothing was cut and nothing added to reach a size, and the planned size is corrected to the count below. A hierarchical synthesis with the same multiplier map (Yosys with ``synth -booth`` and ABC, without the flow's buffering) gives the count by unit at commit 8c8ba22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - head lanes (four, with their configuration fields)
+     - 67,131 (16,702 to 16,915 each)
+   * - reduction tree with pose store and broadcast
+     - 5,870
+   * - register block
+     - 1,973
+   * - map crossbar with its eight banks
+     - 1,912
+   * - register ring
+     - 673
+   * - output stage
+     - 298
+   * - scheduler
+     - 277
+   * - synchronisers and top level
+     - about 3,000
+   * - total
+     - 81,110
+
+The flow's synthesis (flow/config.mk) gives 89,106 cells without ABC's buffers and 1.44 mm2 of standard cells, with 12,147 flip-flops and 260 clock gates, at commit f0c370b (runs/synthesis.rst). The eight SRAMs take 0.745 mm2.
+
+Floorplan
+---------
+
+The die is a rectangle of aspect 4.5 to 1, long side east to west, and the core lies inside it with margins of 17.76 um (37 sites) at the sides and 18.90 um (5 rows) at the top and bottom. flow/outline.tcl sizes the core so that the synthesised standard-cell area (without ABC's buffers, which the floorplan removes) plus the SRAM area is 46% of it, then widens the die to 4.5:1. With the area of commit f0c370b this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - die
+     - 4728.78
+     - 1050.84
+     - 4.969
+   * - core
+     - 4692.96
+     - 1013.04
+     - 4.754
+   * - SRAM
+     - 784.48
+     - 118.78
+     - 0.093 each
+   * - pin window
+     - 1535.0
+     -
+     -
+
+The SRAMs stand in two rows against the north and south core edges, 10 um apart, with the north row in R0 and the south row in MX, since the SRAM's signal pins are all on its bottom edge and these orientations face them to the middle band. The north row holds plate 0 even, the pose-in window, and plates 1, 2 and 3 even; the south row holds plates 0, 1 and 2 odd, the pose-out window, and plate 3 odd. Each window is the core width less four SRAMs and two gaps, and holds its 201 or 202 pins at a pitch of about 7.6 um, against 1.5 um at least. Pose-in pins lie in the west half of the north edge and pose-out pins in the east half of the south edge, on Metal4; ring, clock, reset and scan pins are on the west edge, on Metal3. A 40 um keep-out covers each SRAM's pin edge, and keep-outs fill the gaps between neighbours.
+
+The grid has Metal1 rails, Metal5 straps that cross every SRAM and connect to its Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps that carry the block's supply pins; TopMetal2 is left to the chip. Signals are routed on Metal2 to Metal5. The bank fences along each SRAM's pins are written (flow/fences.tcl) but not yet enabled.
+
+The outline is not yet frozen: it follows the synthesised area until RTL freeze, when its figures go into flow/config.mk.
