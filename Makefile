@@ -18,8 +18,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 DESIGN_FILES := $(or $(VERILOG_FILES),design.json $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + (d["inc"] or [])))' 2>/dev/null))
 SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/outline.tcl constraints/*.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl \
-	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/pdn.tcl flow/grid_check.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan flow/global_place.tcl flow/place.tcl flow/check.tcl
+	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/pdn.tcl flow/grid_check.tcl \
+	flow/scan_replace.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/global_place.tcl flow/place.tcl flow/check.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/cts.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
 FINAL_INPUTS := $(STAMPS)/route
@@ -41,7 +42,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final signoff ci-flow check-floorplan early picture clean
+.PHONY: synth floorplan place cts route final signoff ci-flow check-floorplan early scan-shift picture clean
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),\
@@ -83,6 +84,9 @@ check-floorplan: place
 early: place
 	signoff run signoff/ordesa_mce.toml --early $(FLOW_BUILD)/placed.odb
 
+scan-shift: place
+	scripts/scan_shift $(FLOW_BUILD)/placed.odb $(FLOW_BUILD)/scan_chains.tsv
+
 picture: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=3_6_picture
 
@@ -111,3 +115,4 @@ ci-bench:
 ci-place: ci-flow
 	signoff run signoff/ordesa_mce.toml --early $(GLOBAL_PLACED) --out $(CI_OUT)/early
 	scripts/check_floorplan $(GLOBAL_PLACED)
+	scripts/scan_shift $(GLOBAL_PLACED) $(FLOW_BUILD)/scan_chains.tsv

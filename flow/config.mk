@@ -53,6 +53,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/fences.tcl
+# scan flip-flops in, before the grid, on which scan_replace crashes
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_replace.tcl
 export BANK_FENCES ?= 0
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/rows.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
