@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A write to the set still in use after a commit would stall a ring without back-pressure.
      - medium
      - The write is refused at once and flagged; ``STATUS.idle_free`` says when the set may be written.
-     - ``test=ring``
+     - ``test=ring``, which slows ``clk`` to 64 ns for this step, since at the specified clocks the ring cannot deliver a write before the old set's poses have left
    * - R6
      - The 76-cycle bound had no margin and was exceeded in one count.
      - high
