@@ -35,7 +35,7 @@ Closed: the specification, the interface and the design review; the bit-exact mo
 Open:
 - Setup timing at placement misses the target by about 7 ns. The worst paths run through the multiply-add units, the lookup stage and the adder tree (runs/trial-placement-3.rst). The multiply-add units and those sums were then rebuilt as Booth arrays with carry-save trees and Kogge-Stone adders (commit 1880265); that RTL has not been placed in a recorded run yet.
 - The size is 2.8 times the planned 32,000 cells; the specification corrects the planned size.
-- Mutants: 24 of 30 caught against 26 (tb/pending).
+- Mutants: 24 of 30 caught against 26 (signoff/pending).
 - Scan chains are stitched by scripts in flow/ and tested by scripts/scan_shift, but the flow does not run them yet.
 - The clock tree, routing, GDS, the full sign-off run, coverage and the RTL freeze have not been done.
 
