@@ -3,4 +3,4 @@ trial-placement-1,before 862c0f1,detailed placement,-8.110,-8177,-0.43,13.5% of 
 synthesis-comparison,1608321 and 8c8ba22,synthesis,,,,,,1350000 (recipe C gated),,,synthesis.rst
 trial-placement-2,349f967,detailed placement,-10.517,-14104,not run,,not routed,1350000,3.551,-4.195,trial-placement-3.rst
 trial-placement-3,f0c370b,detailed placement,-7.156,-9294,not run,12.35% of tiles,not routed,1440000,3.504,-4.109,trial-placement-3.rst
-trial-placement-4,75e0774,detailed placement,-9.816,-11013,not run,,not routed,1470000,3.424,-3.405,trial-placement-4.rst
+trial-placement-4,75e0774,detailed placement,-9.816,-11013,not run,,not routed,1480000,3.424,-3.405,trial-placement-4.rst
