@@ -45,6 +45,6 @@ The multiply-add units left the top of the list, and the ``reduce`` group gained
     place77092/X (sg13g2_buf_1)                    13.18
     g_lane[3].u_lane.offset_y[102]/D               16.73   slack -9.82
 
-Flat synthesis merges registers with equal inputs, and the four lanes decode the same stage enables and operand selects from the same residue, so one register of lane 2 drives the product select of all four lanes across the 4.8 mm die, through chains of buffers. The fix keeps each lane a module of its own through synthesis (``SYNTH_HIERARCHICAL`` with a keep size that holds the lanes), so that every lane keeps its own control registers beside its datapath.
+Flat synthesis merges registers with equal inputs, and the four lanes decode the same stage enables and operand selects from the same residue, so one register of lane 2 drives the product select of all four lanes across the 4.8 mm die, through chains of buffers. The next run kept each lane a module of its own through synthesis (``SYNTH_HIERARCHICAL`` with a keep size of 20,000 that holds the lanes), so that every lane keeps its own control registers. Its synthesis grew to 1.53 mm2 of standard cells and a die of 4830.84 by 1073.52 um, and its floorplan stage was stopped after ten minutes: the scan replacement did not find the lanes' flip-flops by their hierarchical names (STA-0349 on every one) and the constraints' lane patterns matched nothing until a separator wildcard was added. That run gave no placement and its settings were taken back. Still to try: control registers that cannot merge (a copy of the residue per lane from the scheduler, with registers that differ), or scan and constraint scripts that accept hierarchical names.
 
 Not run: timing repair, the clock tree, routing.

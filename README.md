@@ -6,7 +6,7 @@ The block is not signed off. The RTL is complete and passes its bench bit for bi
 
 ![Placed block: SRAM rows north and south, pose-in window north-west, pose-out window south-east](doc/placed.png)
 
-Placed block at commit f0c370b (drawn by `make picture` from 3_place.odb): SRAMs in yellow with their pin-edge keep-outs, standard cells in blue, pins in green.
+Placed block at commit f0c370b, trial placement 3 (drawn by `make picture` from 3_place.odb): SRAMs in yellow with their pin-edge keep-outs, standard cells in blue, pins in green.
 
 ## Targets and results
 
@@ -19,13 +19,14 @@ Placed block at commit f0c370b (drawn by `make picture` from 3_place.odb): SRAMs
 | Accuracy, RMS against the floating-point reference | 0.15 nm, 0.5 nrad | x 0.088, y 0.087, z 0.077 nm; Rx 0.364, Ry 0.314, Rz 0.355 nrad | `python3 model/accuracy.py`, 10,000 poses |
 | Bench bit-exact to the model | all runs | 12 of 12 runs pass, 25 s | `signoff --only design,bench`, 349f967 |
 | Mutants | 26 of 30, 14 of 20 control | 24 of 30, 19 of 20 | signoff mutants, d94a115 (open) |
-| Size | about 32,000 cells planned | 89,106 cells without buffers | flow synthesis, f0c370b (see the specification's size section) |
-| Outline | 4.5:1, 46% starting utilization | 4728.78 x 1050.84 um die, 46.0% | flow/outline.tcl, f0c370b |
-| Setup at the slow corner, after placement | WNS no worse than -0.376 ns | -7.156 ns | trial placement 3, f0c370b (open) |
-| Group `xbar` | met | +3.50 ns | trial placement 3, f0c370b |
-| Group `reduce` | met | -4.11 ns | trial placement 3, f0c370b (open) |
-| Constraints, taps (`signoff run --early`) | PARTIAL without failures | PARTIAL, lock, sdc, constrained and exceptions pass | placed database, 47396a6 |
-| Floorplan and scan targets (scripts/check_floorplan) | pass | pass | placed database, 47396a6 |
+| Size | about 32,000 cells planned | 91,594 cells without buffers | flow synthesis, 75e0774 (see the specification's size section) |
+| Outline | 4.5:1, 46% starting utilization | 4762.80 x 1058.40 um die, 46.1% | flow/outline.tcl and scripts/check_floorplan, 75e0774 |
+| Setup at the slow corner, after placement | WNS no worse than -0.376 ns | -7.156 ns best; -9.816 ns latest | trial placements 3 (f0c370b) and 4 (75e0774), open |
+| Group `xbar` | met | +3.42 ns | trial placement 4, 75e0774 |
+| Group `reduce` | met | -3.41 ns | trial placement 4, 75e0774 (open) |
+| Constraints, taps (`signoff run --early`) | PARTIAL without failures | PARTIAL; sdc, constrained and exceptions pass | global placement in CI, 4ff3cbc |
+| Floorplan and scan targets (scripts/check_floorplan) | pass | pass | global placement in CI, 4ff3cbc |
+| Scan chains (scripts/scan_shift) | every chain shifts | 8 chains, 12,147 flip-flops pass | trial placement 4 and CI, 75e0774 |
 | Routing, DRC, LVS, IR drop, power, hold, clock tree | sign-off | not run | |
 
 ## Closed and open
@@ -33,10 +34,9 @@ Placed block at commit f0c370b (drawn by `make picture` from 3_place.odb): SRAMs
 Closed: the specification, the interface and the design review; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers per lane; the RTL of every unit at full size; the self-checking bench with its twelve runs; the constraints for both modes with the two-cycle configuration paths and their assertions; the floorplan, power grid and placement scripts with their checks.
 
 Open:
-- Setup timing at placement misses the target by about 7 ns. The worst paths run through the multiply-add units, the lookup stage and the adder tree (runs/trial-placement-3.rst). The multiply-add units and those sums were then rebuilt as Booth arrays with carry-save trees and Kogge-Stone adders (commit 1880265); that RTL has not been placed in a recorded run yet.
-- The size is 2.8 times the planned 32,000 cells; the specification corrects the planned size.
+- Setup timing at placement misses the target by 7 to 10 ns. The multiply-add units, rebuilt as Booth arrays with carry-save trees and Kogge-Stone adders (commit 1880265), are off the worst paths; the worst now run from lane control registers that flat synthesis merged across the four lanes into die-wide nets, and through the adder tree (runs/trial-placement-4.rst).
+- The size is 2.9 times the planned 32,000 cells; the specification corrects the planned size.
 - Mutants: 24 of 30 caught against 26 (signoff/pending).
-- Scan chains are stitched by scripts in flow/ and tested by scripts/scan_shift, but the flow does not run them yet.
 - The clock tree, routing, GDS, the full sign-off run, coverage and the RTL freeze have not been done.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
