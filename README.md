@@ -31,7 +31,7 @@ Placed block at commit f0c370b, trial placement 3 (drawn by `make picture` from 
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers per lane; the RTL of every unit at full size; the self-checking bench with its twelve runs; the constraints for both modes with the two-cycle configuration paths and their assertions; the floorplan, power grid and placement scripts with their checks.
+Closed: the specification, the interface and the design review; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers per lane; the RTL of every unit at full size; the self-checking bench with its twelve runs; the constraints for both modes with the two-cycle configuration paths and their assertions; the floorplan, power grid, scan and placement scripts with their checks, and CI from a clean checkout.
 
 Open:
 - Setup timing at placement misses the target by 7 to 10 ns. The multiply-add units, rebuilt as Booth arrays with carry-save trees and Kogge-Stone adders (commit 1880265), are off the worst paths; the worst now run from lane control registers that flat synthesis merged across the four lanes into die-wide nets, and through the adder tree (runs/trial-placement-4.rst).
