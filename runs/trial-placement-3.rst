@@ -1,7 +1,7 @@
 Trial placements 2 and 3
 ========================
 
-Both runs placed the clock-gated RTL with the multiplier binding, the lookup stage that forms the plate offsets, and the two-cycle configuration paths, on eight threads with the outline from flow/outline.tcl. Run 2 used synthesis recipe C (commit 349f967); run 3 used recipe B and the plate select without a carry chain (commit f0c370b). Figures are from the flow's path-group report and an OpenSTA session on 3_place.odb with placement parasitics at the slow corner.
+Both runs placed the clock-gated RTL with the multiplier binding, the lookup stage that forms the plate offsets, and the two-cycle configuration paths, on eight threads with the outline from flow/outline.tcl. Run 2 used synthesis recipe C (commit 349f967); run 3 used recipe B and the plate select without a carry chain (commit f0c370b). Figures are from the flow's path-group report and an OpenSTA run on 3_place.odb with placement parasitics at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +47,6 @@ In run 2 the worst paths ended at plate select (17.6 ns arrival). In run 3 plate
     _194253_/X (sg13g2_or3_1)                         8.23
     g_lane[2].u_lane.offset_y[137]/D                 14.06   slack -7.15
 
-The multiply-add is about 45 levels of two- and three-input gates from the operand select to the product register, and the lookup stage, two additions after a product select, about 50. Both are chains of and-or gates of one carry each: the additions reach ABC as ripple carries in spite of the Kogge-Stone map, since Yosys turns sums of three operands and the multiply-add's addend into $macc cells that the map does not cover. The fix is RTL that builds these adders explicitly: a radix-4 Booth multiplier with a carry-save tree and a parallel-prefix final adder in a multiply-add module of its own, and carry-save forms for the lookup and tree sums. It was not done in this session. The select registers also fan out through up to eight buffers in series, about 2.5 ns, which duplicated select registers would remove. The tree path (``reduce`` group) is a five-operand sum across the block after an or-reduce of the tie bits, and needs the same treatment.
+The multiply-add is about 45 levels of two- and three-input gates from the operand select to the product register, and the lookup stage, two additions after a product select, about 50. Both are chains of and-or gates of one carry each: the additions reach ABC as ripple carries in spite of the Kogge-Stone map, since Yosys turns sums of three operands and the multiply-add's addend into $macc cells that the map does not cover. The fix is RTL that builds these adders explicitly: a radix-4 Booth multiplier with a carry-save tree and a parallel-prefix final adder in a multiply-add module of its own, and carry-save forms for the lookup and tree sums. It came after this run (commit 1880265, trial placement 4). The select registers also fan out through up to eight buffers in series, about 2.5 ns, which duplicated select registers would remove. The tree path (``reduce`` group) is a five-operand sum across the block after an or-reduce of the tie bits, and needs the same treatment.
 
 Not run: timing repair (the flow repairs timing after the clock tree), the clock tree, routing. The placed design meets neither the setup target of -0.376 ns nor the routing-congestion bar, so routing was not started.
