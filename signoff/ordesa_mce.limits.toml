@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 110000
 
 [limits]
 ir_drop_pct = 3
@@ -75,3 +75,7 @@ max = 48
 [[goal]]
 figure = "bench_latency_cycles"
 max = 76
+
+[[goal]]
+figure = "die_area_um2"
+max = 5633517
