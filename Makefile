@@ -24,7 +24,7 @@ ORFS_BACK := $(ORFS_ANY) NUM_CORES=$(BACK_CORES)
 DESIGN_FILES := $(or $(VERILOG_FILES),design.json $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + (d["inc"] or [])))' 2>/dev/null))
 SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/synth.tcl flow/outline.tcl constraints/*.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl \
-	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/pdn.tcl flow/grid_check.tcl \
+	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/regions.tcl flow/region_check.tcl flow/pdn.tcl flow/grid_check.tcl \
 	flow/scan_replace.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/global_place.tcl flow/place.tcl flow/check.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl

@@ -1,6 +1,20 @@
 # buffers from placement on the supply nets
 global_connect
 
+# unit regions released
+# They have placed the units. Buffers that repair, the clock tree and the ECO
+# stage insert inside a region would join no group, and legalisation would
+# move them out of it, away from what they drive.
+foreach region [[ord::get_db_block] getRegions] {
+  set count 0
+  foreach group [$region getGroups] {
+    incr count [llength [$group getInsts]]
+    odb::dbGroup_destroy $group
+  }
+  utl::info FLW 1003 "region [$region getName] released with $count cells"
+  odb::dbRegion_destroy $region
+}
+
 # bank output registers beside their SRAM's data outputs
 # Global placement pulls each output register and its enable mux toward the
 # lanes, up to 900 um from the pin, and the wire then loads the SRAM output

@@ -18,6 +18,7 @@ styles = {
     "ring": (0xbcbd22, 0xbcbd22, 0, "ring and registers"),
     "output": (0x202020, 0x202020, 0, "output"),
     "other": (0xb0b0b0, 0xb0b0b0, 0, "other"),
+    "region": (0xffffff, 0x000000, 1, "unit region"),
     "pin": (0x008000, 0x008000, 0, None),
     "text": (0x000000, 0x000000, 0, None),
 }
@@ -64,6 +65,8 @@ for number, (kind, (fill, frame, pattern, label)) in enumerate(styles.items(), 1
     props.fill_color = fill
     props.frame_color = frame
     props.dither_pattern = pattern
+    if kind == "region":
+        props.width = 3
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()

@@ -74,6 +74,15 @@ foreach term [$block getBTerms] {
     }
   }
 }
+# regions of global placement, released before detailed placement
+set regions $::env(REPORTS_DIR)/2_regions.txt
+if {[file exists $regions]} {
+  set file [open $regions]
+  while {[gets $file line] >= 0} {
+    puts $boxes "region [lrange $line 1 4]"
+  }
+  close $file
+}
 close $boxes
 set ::env(PICTURE_BOXES) $::env(FLOW_BUILD)/placed_boxes.txt
 set ::env(PICTURE_PNG) $::env(FLOW_BUILD)/placed.png
