@@ -54,8 +54,11 @@ set north_window [expr {$core_left + $sram_width}]
 set south_window [expr {$core_left + 3 * $sram_width + 2 * 10.0}]
 
 # pose input, north window
-set pose_in [concat [ports_matching pose_in_valid] [ports_matching pose_in_ready] \
-  [ports_matching pose_in_tag*] [ports_matching pose_in_data*]]
+# The handshake pins stand at the east end, beside the scheduler in the
+# middle of the core, since admission is combinational from pose_in_valid to
+# the ready register.
+set pose_in [concat [ports_matching pose_in_tag*] [ports_matching pose_in_data*] \
+  [ports_matching pose_in_valid] [ports_matching pose_in_ready]]
 set half_width [expr {$die_width / 2.0}]
 place_edge $pose_in Metal4 north [expr {$north_window + 20}] [expr {min($north_window + $window, $half_width) - 20}] 0.48 $die_height
 
