@@ -1,10 +1,8 @@
 # Leave Metal2 free for pin access, which keeps detailed routing short.
+# The strip runs east to west, so its long nets need the horizontal layers:
+# the second layout used 66% of Metal3 at an adjustment of 0.5 and 54% of
+# Metal5, and overflowed on both (runs/second-layout.rst), while Metal4 stood
+# at 31%. Metal3 gives back tracks at 0.3.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
-
-# The frozen RTL's first global route ended its congestion iterations with 9
-# overflowed edges of 3.5 million (one on Metal3, eight on Metal5), which
-# stopped the flow. Detailed routing takes so few. The stage's incremental
-# routes after its repairs still stop on them (runs/second-layout.rst).
-set ::env(GLOBAL_ROUTE_ARGS) "$::env(GLOBAL_ROUTE_ARGS) -allow_congestion"
