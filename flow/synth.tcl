@@ -20,20 +20,32 @@ upsize -c
 dnsize -c"
 close $file
 
-# adders apart
+# adders and units apart
 # Each mce_adder instance is its own module after elaboration. It stays a
 # module through mapping, so that neither the generic ABC pass of the coarse
 # script nor the cell mapping of the flat network sees its carries, and is
 # flattened after mapping with its cells named under the instance path.
+# Each unit instance of the top (lanes, scheduler, reduction tree, crossbar,
+# register block, ring node, output stage, reset synchronisers) is kept the
+# same way, so that every cell's name starts with its unit's instance path
+# and the floorplan can hold a unit together by name.
 set file [open $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil r]
 set adders {}
+set units {}
+set in_top 0
 while {[gets $file line] >= 0} {
-  if {[regexp {^module \\(mce_adder\$\S+)} $line -> module]} {
-    lappend adders $module
+  if {[regexp {^module \\(\S+)} $line -> module]} {
+    set in_top [expr {$module eq $::env(DESIGN_NAME)}]
+    if {[string match {mce_adder$*} $module]} {
+      lappend adders $module
+    }
+  } elseif {$in_top && [regexp {^  cell \\(\S+) } $line -> type]} {
+    lappend units $type
   }
 }
 close $file
-set ::env(SYNTH_KEEP_MODULES) $adders
+set ::env(SYNTH_KEEP_MODULES) [concat $adders $units]
+puts "[llength $adders] adders and [llength $units] units mapped apart"
 
 # The generic ABC pass at the end of yosys synth turns a 35-bit Kogge-Stone
 # adder 40 gates deep, and the cell mapping then keeps 21 of them, so that
@@ -44,7 +56,7 @@ proc synth {args} {
     return
   }
   yosys synth {*}$args -noabc
-  yosys abc A:keep_hierarchy %n
+  yosys abc {mce_adder$*} %n
   yosys opt -fast
 }
 
