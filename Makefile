@@ -195,7 +195,7 @@ ci-model:
 	python3 model/gen_rtl_pkg.py --check
 
 # unit tests that need only the sources; the others take a built database
-UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/rotation_wrap.sh tests/unit/ring_regs.sh \
+UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/check_units.sh tests/unit/rotation_wrap.sh tests/unit/ring_regs.sh \
 	tests/unit/bench_bounds.sh
 
 ci-unit unit:

@@ -118,13 +118,11 @@ class Netlist:
                 self.port_bits[name] = direction
 
 
-def liberty_pins(paths, sequential=None):
-    """Pin directions and output functions of each Liberty cell."""
-    cells = {}
+def liberty_cells(paths):
+    """Name and body of each Liberty cell group."""
     for path in paths:
         text = Path(path).read_text()
         for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)", text):
-            name = match.group(1)
             depth, index = 0, text.index("{", match.end())
             start = index
             while True:
@@ -135,16 +133,39 @@ def liberty_pins(paths, sequential=None):
                     if depth == 0:
                         break
                 index += 1
-            body = text[start:index]
-            pins = {}
-            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
-                block = body[pin.end():pin.end() + 4000]
-                direction = re.search(r"direction\s*:\s*\"?(\w+)", block)
-                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", block.split("timing", 1)[0])
-                pins[pin.group(1)] = (direction.group(1) if direction else "input",
-                                      function.group(1).strip() if function else None)
-            if sequential is not None and re.search(r"\b(ff|latch)\s*\(", body):
-                sequential.add(name)
-            bus = re.search(r"\bbus\s*\(", body)
-            cells[name] = pins if not bus else None
+            yield match.group(1), text[start:index]
+
+
+def liberty_pins(paths, sequential=None):
+    """Pin directions and output functions of each Liberty cell."""
+    cells = {}
+    for name, body in liberty_cells(paths):
+        pins = {}
+        for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+            block = body[pin.end():pin.end() + 4000]
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", block)
+            function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", block.split("timing", 1)[0])
+            pins[pin.group(1)] = (direction.group(1) if direction else "input",
+                                  function.group(1).strip() if function else None)
+        if sequential is not None and re.search(r"\b(ff|latch)\s*\(", body):
+            sequential.add(name)
+        bus = re.search(r"\bbus\s*\(", body)
+        cells[name] = pins if not bus else None
+    return cells
+
+
+def liberty_areas(paths):
+    """Area of each Liberty cell, and whether it holds a flip-flop group."""
+    cells = {}
+    for name, body in liberty_cells(paths):
+        outer, depth = [], 0
+        for character in body[1:]:
+            if character == "{":
+                depth += 1
+            elif character == "}":
+                depth -= 1
+            elif depth == 0:
+                outer.append(character)
+        area = re.search(r"\barea\s*:\s*([0-9.eE+-]+)", "".join(outer))
+        cells[name] = (float(area.group(1)) if area else None, re.search(r"\bff\s*\(", body) is not None)
     return cells
