@@ -105,6 +105,16 @@ fi
 grep -E -q "^u_lane.$other +0  constant$" "$out/constant.log"
 grep -E -q "^FAIL flop u_lane.$survivor\[0\]\S* carries u_lane.c_select, u_lane.lk_source_y$" "$out/constant.log"
 
+# register nets renamed as the enumeration of a kept module names them
+sed 's/\\u_lane\.c_select /\\u_lane._7_ /g; s/\\u_lane\.lk_source_y /\\u_lane._8_ /g' "$out/kept.v" > "$out/generated.v"
+if scripts/check_selects "$out/generated.v" "$out/kept.rtlil" "$liberty" > "$out/generated.log" 2>&1; then
+  cat "$out/generated.log"
+  echo "check_selects FAIL: flops on generated net names pass"
+  exit 1
+fi
+grep -E -q "^FAIL flop u_lane.c_select\[0\]\S* drives only nets with generated names$" "$out/generated.log"
+grep -E -q "^FAIL flop u_lane.lk_source_y\[0\]\S* drives only nets with generated names$" "$out/generated.log"
+
 # no select register in the design
 sed 's/^\( *wire .*\\\)\(c_select\|lk_source_y\)$/\1old_\2/' "$out/kept.rtlil" > "$out/none.rtlil"
 if scripts/check_selects "$out/kept.v" "$out/none.rtlil" "$liberty" > "$out/none.log" 2>&1; then
