@@ -50,20 +50,39 @@ puts "[llength $adders] adders and [llength $units] units mapped apart"
 # The generic ABC pass at the end of yosys synth turns a 35-bit Kogge-Stone
 # adder 40 gates deep, and the cell mapping then keeps 21 of them, so that
 # pass runs on every module but the adders.
+# The lanes' operand select tables are ROMs indexed by next_residue, and
+# memory_dff folds each kept select register into its ROM's read port.
+# memory_map then rebuilds it as new flops without the keep attribute, which
+# opt_merge joins with equal select bits of other consumers, so the coarse
+# script runs with -nordff.
+# A kept flop still absorbs an equal flop without keep (the stage fire bits
+# into the part load selects), so every other lane flop is kept too until
+# the cell mapping, when opt_merge joins the equal ones among them only.
 proc synth {args} {
   if {[lsearch -exact $args fine:] < 0} {
-    yosys synth {*}$args
+    yosys synth {*}$args -nordff
     return
   }
+  yosys setattr -set select_guard 1 {mce_lane$*/t:$*dff*} a:keep %d
+  yosys setattr -set keep 1 a:select_guard
   yosys synth {*}$args -noabc
   yosys abc {mce_adder$*} %n
   yosys opt -fast
 }
 
 proc abc {args} {
+  yosys setattr -unset keep a:select_guard
+  yosys opt_merge -share_all a:select_guard
+  yosys setattr -unset select_guard a:select_guard
+
   set index [lsearch -exact $args -script]
   lset args [expr {$index + 1}] $::abc_target_script
   yosys abc {*}$args
+
+  # A flop output keeps a private alias from the mapping, which the
+  # enumeration would make public and the final purge would then prefer
+  # to the register's name, so the kept modules are cleaned first.
+  yosys opt_clean A:keep_hierarchy
   yosys rename -enumerate A:keep_hierarchy
   yosys setattr -mod -unset keep_hierarchy A:keep_hierarchy
   yosys flatten
