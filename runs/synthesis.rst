@@ -131,7 +131,7 @@ The merges were followed pass by pass on lane 0 alone, with the flow's commands 
      - 15,199
      - 1,762,540
 
-Keeping the selects apart costs 341 logic cells (0.32%), 116 flip-flops (29 in each lane) and 7,298 um2 (0.42%), and raises the utilization of the frozen core from 46.28% to 46.41%. Keeping every lane flop, without the final ``opt_merge``, cost about 56 flip-flops more in each lane on lane 0 alone, mostly ``above_x`` and ``above_y``, which are equal registers of one consumer. check_adders passes on all three unit-kept netlists (150 adders). Neither netlist has been placed.
+Keeping the selects apart costs 341 logic cells (0.32%), 116 flip-flops (29 in each lane) and 7,298 um2 (0.42%), and raises the utilization of the frozen core from 46.28% to 46.41%. Keeping every lane flop without the final ``opt_merge`` kept 52 flip-flops more on lane 0 alone, mostly ``above_x`` and ``above_y``, which are equal registers of one consumer. check_adders passes on all three unit-kept netlists (150 adders). None of the unit-kept netlists has been placed.
 
 .. list-table:: Units of the 5798986 synthesis, areas in um2 (Liberty, without buffers and ties)
    :header-rows: 1
