@@ -60,11 +60,15 @@ endef
 # Liberty that synthesis mapped to.
 ELABORATED := $(RESULTS)/1_1_yosys_canonicalize.rtlil
 STDCELL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),\
 	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 	  scripts/check_adders $(RESULTS)/1_2_yosys.v $(ELABORATED) $(STDCELL_LIB) | tee $(FLOW_BUILD)/adders.txt && \
+	  scripts/check_units $(RESULTS)/1_2_yosys.v $(ELABORATED) $(STDCELL_LIB) $(SRAM_LIB) --out $(FLOW_BUILD)/units.txt && \
+	  scripts/check_selects $(RESULTS)/1_2_yosys.v $(ELABORATED) $(STDCELL_LIB) \
+	    --constant '*.lk_source_x' --constant '*.df2_top_source' | tee $(FLOW_BUILD)/selects.txt && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/outline.tcl RUN_LOG_NAME_STEM=1_4_outline)
 
 floorplan: synth
@@ -163,9 +167,9 @@ clock-report: cts
 four-state: synth
 	scripts/four_state_sim $(RESULTS)/1_2_yosys.v
 
-# Not yet part of the synth stage, since yosys still merges some select
-# flops of different consumers. The source tables SRC_LK_0 and SRC_DF2C_0
-# hold only zeros, so lk_source_x and df2_top_source become constants.
+# also part of the synth stage
+# The source tables SRC_LK_0 and SRC_DF2C_0 hold only zeros, so lk_source_x
+# and df2_top_source become constants.
 check-selects: synth
 	scripts/check_selects $(RESULTS)/1_2_yosys.v $(ELABORATED) $(STDCELL_LIB) \
 	  --constant '*.lk_source_x' --constant '*.df2_top_source'
