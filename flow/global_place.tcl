@@ -15,6 +15,13 @@ foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# SRAM keep-outs back, as flow/regions.tcl held them aside
+set keepouts [open $::env(RESULTS_DIR)/2_keepouts.txt]
+while {[gets $keepouts line] >= 0} {
+  odb::dbBlockage_create [ord::get_db_block] {*}$line
+}
+close $keepouts
+
 # bank output registers beside their SRAM's data outputs
 # Global placement pulls each output register and its enable mux toward the
 # lanes, up to 900 um from the pin, and the wire then loads the SRAM output

@@ -98,4 +98,17 @@ foreach {name prefixes} $units {
 }
 close $boxes
 
+# SRAM keep-outs held aside through global placement
+# The placer subtracts every placement blockage of the core from each
+# region's area, wherever it lies (GPL-0301 at 112% in lane 0 with the 257,000
+# um2 of SRAM keep-outs). cut_rows has already left no row under them, so
+# nothing can be placed there, and flow/global_place.tcl puts them back.
+set keepouts [open $::env(RESULTS_DIR)/2_keepouts.txt w]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  puts $keepouts "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  odb::dbBlockage_destroy $blockage
+}
+close $keepouts
+
 source [file join [file dirname [info script]] region_check.tcl]
