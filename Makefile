@@ -209,6 +209,7 @@ ci-bench:
 	signoff run signoff/ordesa_mce.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
 ci-place: ci-flow
+	UNIT_DIR=$(CI_OUT)/unit bash tests/unit/region_check.sh $(FLOW_BUILD)/floorplan.odb
 	signoff run signoff/ordesa_mce.toml --early $(GLOBAL_PLACED) --out $(CI_OUT)/early
 	scripts/check_floorplan $(GLOBAL_PLACED)
 	scripts/scan_shift $(GLOBAL_PLACED) $(FLOW_BUILD)/scan_chains.tsv
