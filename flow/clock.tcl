@@ -4,13 +4,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # tree
 # Both clock pins are on the west edge and the strip is 4.5 times as long as
-# it is high, so the trunk runs east along the middle band with a buffer every
-# 100 um. The cells' fanout limit of 8 binds the leaf clusters too.
+# it is high, so the trunk runs east along the middle band. A buffer every
+# 100 um put about 40 buffers between the pin and the far registers, 3.3 to
+# 5.4 ns of insertion in the second layout, and its 5% OCV and imbalance cost
+# 2.8 ns of setup between placement and the tree. sg13g2_buf_16 drives 300 um
+# of Metal4 (190 ohm, 50 fF) in well under its slew limit, so the trunk gets a
+# buffer every 300 um. The cells' fanout limit of 8 binds the leaf clusters too.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf sg13g2_buf_16 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -distance_between_buffers 100 \
+  -distance_between_buffers 300 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
