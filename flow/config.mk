@@ -77,11 +77,6 @@ export MAX_ROUTING_LAYER = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
-# The unit regions hold each unit together, and timing-driven placement
-# stopped for over 20 minutes in its first buffering pass with them, reducing
-# the parasitics of one large net again and again. Buffering waits for the
-# resize step after global placement.
-export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place.tcl
 
