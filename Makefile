@@ -136,6 +136,7 @@ do-views:
 	$(call view,constraints,func_sdc,VIEW_MODE=func)
 	$(call view,constraints,shift_sdc,VIEW_MODE=shift)
 	$(call view,abstract,abstract)
+	$(call view,scan,scan)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ordesa_mce.gds
 	scripts/check_views $(VIEWS)
 

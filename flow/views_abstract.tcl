@@ -4,6 +4,47 @@ set views $::env(VIEWS_DIR)
 
 write_abstract_lef -bloat_occupied_layers $views/ordesa_mce.lef
 
+# TopMetal1 as drawn
+# The bloated abstract closes all of TopMetal1, although it holds only the
+# supply straps, so the chip could not route between them. The layer's
+# obstruction is replaced by its drawn shapes that are not already pins.
+set dbu [$block getDbUnitsPerMicron]
+set pin_boxes {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+      dict set pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
+  }
+}
+set drawn {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[dict exists $pin_boxes $rect]} continue
+      lappend drawn [format "     RECT  %s ;" [join [lmap value $rect {expr {$value / double($dbu)}}]]]
+    }
+  }
+}
+set file [open $views/ordesa_mce.lef]
+set lef [read $file]
+close $file
+set obstruction "    LAYER TopMetal1 ;\n"
+if {[llength $drawn]} {
+  append obstruction [join $drawn "\n"] "\n"
+}
+if {![regsub {    LAYER TopMetal1 ;\n(     RECT[^\n]*\n)+} $lef [string map {\\ \\\\ & \\&} $obstruction] lef]} {
+  utl::error FLW 931 "the abstract has no TopMetal1 obstruction to replace"
+}
+regsub {    LAYER TopMetal1 ;\n(  END\n)} $lef {\1} lef
+set file [open $views/ordesa_mce.lef w]
+puts -nonewline $file $lef
+close $file
+utl::info FLW 932 "[llength $drawn] TopMetal1 shapes besides the supply pins"
+
 # netlist without fill, taps and decap, whose masters have only supply pins
 set physical {}
 foreach library [[ord::get_db] getLibs] {
@@ -19,9 +60,19 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $views/ordesa_mce.v
 
+# netlist with supply pins, without the fill, which holds no device
+set spacers {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] eq "CORE_SPACER"} {
+      lappend spacers [$master getName]
+    }
+  }
+}
+write_verilog -include_pwr_gnd -remove_cells $spacers $views/ordesa_mce_powered.v
+
 # Pin order for each neighbour, west to east along its edge, found from the
 # pins that touch the die's north or south edge.
-set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 foreach {edge neighbour} {north head_receiver south servo_link_framer} {
   set pins {}
