@@ -138,7 +138,7 @@ do-views:
 	$(call view,abstract,abstract)
 	$(call view,scan,scan)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ordesa_mce.gds
-	scripts/check_views $(VIEWS)
+	scripts/check_views $(VIEWS) --database $(RESULTS)/6_final.odb --sdc $(RESULTS)/6_final.sdc
 
 # synthesis through global placement, as run on every landing
 ci-flow: floorplan
@@ -197,7 +197,7 @@ ci-model:
 
 # unit tests that need only the sources; the others take a built database
 UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/rotation_wrap.sh tests/unit/ring_regs.sh \
-	tests/unit/bench_bounds.sh
+	tests/unit/bench_bounds.sh tests/unit/check_views.sh
 
 ci-unit unit:
 	for test in $(UNIT_TESTS); do UNIT_DIR=$(CI_OUT)/unit bash $$test || { echo "$$test failed"; exit 1; }; done
