@@ -139,6 +139,8 @@ do-views:
 	$(call view,scan,scan)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ordesa_mce.gds
 	scripts/check_views $(VIEWS) --database $(RESULTS)/6_final.odb --sdc $(RESULTS)/6_final.sdc
+	scripts/check_liberty slow $(VIEWS) --out $(VIEWS)/liberty_slow.tsv
+	scripts/check_liberty fast $(VIEWS) --out $(VIEWS)/liberty_fast.tsv
 
 # synthesis through global placement, as run on every landing
 ci-flow: floorplan
