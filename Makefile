@@ -141,6 +141,7 @@ do-views:
 	scripts/check_views $(VIEWS) --database $(RESULTS)/6_final.odb --sdc $(RESULTS)/6_final.sdc
 	scripts/check_liberty slow $(VIEWS) --out $(VIEWS)/liberty_slow.tsv
 	scripts/check_liberty fast $(VIEWS) --out $(VIEWS)/liberty_fast.tsv
+	scripts/scan_shift $(RESULTS)/6_final.odb $(VIEWS)/ordesa_mce_scan_order.tsv
 
 # synthesis through global placement, as run on every landing
 ci-flow: floorplan

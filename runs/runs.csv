@@ -15,3 +15,4 @@ floorplan-fixes,4c3fcb6,clock tree (estimated),-3.424,-5439.0,0.029,,not routed,
 trial-placement-12,38be225,detailed placement,-2.498 (func -1.000),-225.1 (func -111.0),not run,,not routed,,1.447,-0.134,trial-placement-12.rst
 trial-placement-13,3e3fb51,detailed placement,-2.873 (func -1.764),-859.7 (func -523.4),not run,,not routed,,3.110,0.100,trial-placement-12.rst
 second-layout,2522a49 with the flow of b5225ac,clock tree (global route stopped on 9 overflowed edges),-1.316 func after the tree (-0.973 placed),-302.7 func after the tree,0.048 after the tree,9 edges,not routed,1745756 at synthesis,2.918 after the tree,-0.570 after the tree,second-layout.rst
+views-first-layout,4c0a3bb on the first layout's final database,hand-off views and their checks (make do-views),,,,,,,,,views-first-layout.rst
