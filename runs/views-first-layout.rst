@@ -24,9 +24,9 @@ Faults found on the way
 
 The first start stopped in the Liberty session on ``group_path`` (STA-0391): the path groups of the current constraints name carry-save registers that the first layout's netlist does not have. Path groups change no model and no exported constraint that the chip uses, so the Liberty and SDC sessions now skip them.
 
-write_timing_model wrote the cells' area (4,326,850 um2) in a line without its semicolon, no leakage, and the supply ports as plain inputs. The Liberty session now gives the die's area, the leakage of every instance at its corner, and power and ground pins with a voltage map. The bloated abstract closed all of TopMetal1 over the block, although the layer holds only the supply straps, which are pins; its TopMetal1 obstruction is now what is drawn there besides the pins, which in this layout is nothing.
+write_timing_model wrote the cells' area (4,326,850 um2) in a line without its semicolon, no leakage, and the supply ports as plain inputs. The Liberty session now gives the die's area, the leakage of every instance at its corner, and power and ground pins with a voltage map. The bloated abstract closed all of TopMetal1 over the block, although the layer holds only the supply straps, which are pins. Its TopMetal1 obstruction is now what is drawn there besides the pins, which in this layout is nothing.
 
-The first scan trace followed the last flip-flop of chain 0 into ``ring_out_data[7]`` as well as ``scan_out[0]``; a chain now ends only on a scan output.
+The first scan trace followed the last flip-flop of chain 0 into ``ring_out_data[7]`` as well as ``scan_out[0]``. A chain now ends only on a scan output.
 
 Checks
 ------

@@ -46,7 +46,7 @@ Layout figures come from the first layout (runs/first-layout.rst), whose netlist
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review, with the review of the carry-save change; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen at 2522a49; the bench with its twelve runs, which measures the latency and iteration bounds itself and writes and reads back the whole map; coverage at 100%; the carry-save faults of the sign-off's faults check; the proof that the transform's carry-save pair never wraps (tests/formal); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder mapped apart with its depth checked after synthesis (scripts/check_adders); the hand-off views (`make views`); the first layout to GDS; the project's own checks, each seen to fail on a bad input (tests/unit); CI from a clean checkout.
+Closed: the specification, the interface and the design review, with the review of the carry-save change; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen at 2522a49; the bench with its twelve runs, which measures the latency and iteration bounds itself and writes and reads back the whole map; coverage at 100%; the carry-save faults of the sign-off's faults check; the proof that the transform's carry-save pair never wraps (tests/formal); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder mapped apart with its depth checked after synthesis (scripts/check_adders); the hand-off views (`make views`); the first layout to GDS; the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
 - Setup timing. After the carry-save change the worst paths are long single wires into lane registers (the plate-select masks, the update broadcast into the lane pose registers, the operand selects) and `pose_in_valid` into the scheduler; three placements missed the -0.376 ns bound, the best by 0.97 ns (runs/trial-placement-12.rst).
@@ -67,11 +67,11 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
     make ci
 
-runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench and the bench's bound checks), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 3674dc4 (empty HOME) passed the model, unit, bench, coverage and mutant steps and failed the global-placement check on unconnected scan port buffers and on scan_replace's look-ups of synthesis-named cells; commit c8ba1a8 fixes both, and the check, `signoff run --early`, scripts/check_floorplan and scripts/scan_shift then passed on that run's database. The whole CI has not been run again since.
+runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 3674dc4 (empty HOME) passed the model, unit, bench, coverage and mutant steps and failed the global-placement check on unconnected scan port buffers and on scan_replace's look-ups of synthesis-named cells; commit c8ba1a8 fixes both, and the check, `signoff run --early`, scripts/check_floorplan and scripts/scan_shift then passed on that run's database. The whole CI has not been run again since.
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on twelve), runs the whole sign-off on it, and then the project's own checks on the final database.
 
-`make views` (also a step of `make signoff`) writes the hand-off views of the final database into build/flow/views/: the GDS, an abstract LEF, Liberty models at the slow and fast corners, the netlist, SPEF at both corners, the SDC of the modes func and shift, and the pin order along the north edge (head receiver) and the south edge (servo-link framer). Each timing model is written in an openroad session with only its own corner loaded, and without the ports' driving cell, which the model would otherwise count into every arc. The platform's extraction rules are nominal only, so the corner SPEF files are the nominal extraction with capacitance scaled by 1.12 and 0.88, as in the sign-off's corners, not extractions with corner rules. scripts/check_views then checks the views against the RTL ports and the interface's pin edges.
+`make views` (also a step of `make signoff`) writes the hand-off views of the final database into build/flow/views/: the GDS, an abstract LEF, Liberty models at the slow and fast corners with area and leakage, the netlist without and with supply pins, SPEF at both corners with a note of the rules that made each, the SDC of the modes func and shift, the pin order along the north edge (head receiver) and the south edge (servo-link framer), and the scan chains with their order. Each timing model is written in an openroad session with only its own corner loaded, and without the ports' driving cell, which the model would otherwise count into every arc. The platform's extraction rules are nominal only, so the corner SPEF files are the nominal extraction with capacitance scaled by 1.12 and 0.88, as in the sign-off's corners, not extractions with corner rules. scripts/check_views then compares every view with the final database and its SDC, scripts/check_liberty compares each Liberty model with flat timing at its corner, and scripts/scan_shift shifts every chain of the scan view. On the first layout's database all of them pass (runs/views-first-layout.rst). doc/integration.rst is the manual for chip integration, with the first layout's figures until the final layout replaces them.
 
 ## Layout of the repository
 
@@ -85,5 +85,5 @@ runs the model's self-test, accuracy test and generated-file checks, the unit te
 | flow/ | flow settings and scripts by stage |
 | scripts/ | the project's checks: floorplan, layout, clock report, scan shift, four-state simulation |
 | signoff/ | sign-off configuration, limits and the list of open items |
-| doc/ | specification (plan.rst), interface, design review, layout pictures |
+| doc/ | specification (plan.rst), interface, integration manual, design review, layout pictures |
 | runs/ | run table, sign-off figures and records |
