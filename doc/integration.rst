@@ -267,7 +267,7 @@ The block is constrained to the budgets below, in both modes (constraints by clo
      - none
      - one core period from pin to register (see Resets)
 
-The Liberty models carry the block's side of these paths. They are written without derates and without clock uncertainty, so the chip's timing must apply its own 5% derates and uncertainty to them. An output pin's capacitance in the models is that of the block's own wire to the pin, up to 0.104 pF on ``scan_out`` and 0.047 pF on ``ring_out``, and the clock-to-output tables are made for a load that includes it. A timer that leaves it out reads the ring outputs short: 1.611 ns against 1.770 ns of flat timing for ``ring_out_valid`` at the slow corner of the first layout.
+The Liberty models carry the block's side of these paths in the functional mode. They have no arcs at ``scan_en`` and ``test_mode``, which that mode holds low, and only a setup arc at ``rst_n`` and ``ring_rst_n``, so shift is timed with the SDC of the shift mode on the netlist and SPEF. The models are written without derates and without clock uncertainty, so the chip's timing must apply its own 5% derates and uncertainty to them. An output pin's capacitance in the models is that of the block's own wire to the pin, up to 0.104 pF on ``scan_out`` and 0.047 pF on ``ring_out``, and the clock-to-output tables are made for a load that includes it. A timer that leaves it out reads the ring outputs short: 1.611 ns against 1.770 ns of flat timing for ``ring_out_valid`` at the slow corner of the first layout.
 
 scripts/check_liberty compares setup and hold at three inputs and clock to output at three outputs of each model with flat timing of the final database, its SPEF and the functional constraints. On the first layout all 18 figures agree within 2.5% (run record Views of the first layout).
 
