@@ -3,7 +3,8 @@
 set -e
 cd "$(dirname "$0")/../.."
 cases=tests/cases/views
-out=$(pwd)/${UNIT_DIR:-build/unit}/check_views
+out=${UNIT_DIR:-build/unit}/check_views
+case $out in /*) ;; *) out=$(pwd)/$out ;; esac
 rm -rf "$out"
 mkdir -p "$out/good"
 platform=$FLOW_HOME/platforms/ihp-sg13g2
