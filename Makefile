@@ -140,8 +140,12 @@ do-views:
 	$(call view,constraints,func_sdc,VIEW_MODE=func)
 	$(call view,constraints,shift_sdc,VIEW_MODE=shift)
 	$(call view,abstract,abstract)
+	$(call view,scan,scan)
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ordesa_mce.gds
-	scripts/check_views $(VIEWS)
+	scripts/check_views $(VIEWS) --database $(RESULTS)/6_final.odb --sdc $(RESULTS)/6_final.sdc
+	scripts/check_liberty slow $(VIEWS) --out $(VIEWS)/liberty_slow.tsv
+	scripts/check_liberty fast $(VIEWS) --out $(VIEWS)/liberty_fast.tsv
+	scripts/scan_shift $(RESULTS)/6_final.odb $(VIEWS)/ordesa_mce_scan_order.tsv
 
 # synthesis through global placement, as run on every landing
 ci-flow: floorplan
@@ -200,7 +204,7 @@ ci-model:
 
 # unit tests that need only the sources; the others take a built database
 UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/check_units.sh tests/unit/rotation_wrap.sh tests/unit/ring_regs.sh \
-	tests/unit/bench_bounds.sh
+	tests/unit/bench_bounds.sh tests/unit/check_views.sh
 
 ci-unit unit:
 	for test in $(UNIT_TESTS); do UNIT_DIR=$(CI_OUT)/unit bash $$test || { echo "$$test failed"; exit 1; }; done
