@@ -90,3 +90,4 @@ utl::info FLW 970 "$moved cells moved beside the SRAM data outputs"
 
 # chains stitched by location, now that cells have places
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
