@@ -9,6 +9,10 @@ set dbu [$block getDbUnitsPerMicron]
 set fanout 8
 set column [expr {$fanout * $fanout}]
 
+# stitching edited the netlist under the placer's parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
 # the net behind the port and its buffer
 set net [[$block findBTerm scan_en] getNet]
 set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
