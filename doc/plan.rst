@@ -600,7 +600,7 @@ Every flip-flop is a scan flip-flop in the layout. The chains are stitched by lo
 Clock tree
 ----------
 
-Both clocks enter on the west edge, and the strip is 4.5 times as long as it is high, so each tree runs east from its pin along the middle band. flow/clock.tcl builds the trees with sg13g2_buf_16 at the root and sg13g2_buf_4 to sg13g2_buf_16 in the tree, a buffer every 100 um along the trunk, and leaf clusters of at most eight sinks, since the cells' fanout limit of 8 binds the tree too. The SRAM clock pins form a tree of their own, which the builder balances against the register tree, so the SRAMs and their bank registers are clocked together. The clock gates are sinks of the register tree, and each gated branch is built below its gate. The builder stops splitting a branch at eight sinks however far apart they lie, so after the tree each clock net with a sink over 150 ps of slew gets a buffer for each far group of sinks and a repeater every 300 um. Setup repair after the tree is bounded in iterations while the block misses its clock and keeps 30% inside the slew and capacitance limits, and hold is repaired with a 0.05 ns margin. The flow's constraints give paths from ``scan_en`` five core cycles, as shift runs at 40 ns and the functional mode holds ``scan_en`` at 0; the sign-off times each mode with its own constraints.
+Both clocks enter on the west edge, and the strip is 4.5 times as long as it is high, so each tree runs east from its pin along the middle band. flow/clock.tcl builds the trees with sg13g2_buf_16 at the root and sg13g2_buf_4 to sg13g2_buf_16 in the tree, a buffer every 300 um along the trunk (100 um put about 30 buffers before the far registers of the second layout, 5.4 ns of insertion), and leaf clusters of at most eight sinks, since the cells' fanout limit of 8 binds the tree too. The SRAM clock pins form a tree of their own, which the builder balances against the register tree, so the SRAMs and their bank registers are clocked together. The clock gates are sinks of the register tree, and each gated branch is built below its gate. The builder stops splitting a branch at eight sinks however far apart they lie, so after the tree each clock net with a sink over 150 ps of slew gets a buffer for each far group of sinks and a repeater every 300 um. Setup repair after the tree is bounded in iterations while the block misses its clock and keeps 30% inside the slew and capacitance limits, and hold is repaired with a 0.05 ns margin. The flow's constraints give paths from ``scan_en`` five core cycles, as shift runs at 40 ns and the functional mode holds ``scan_en`` at 0; the sign-off times each mode with its own constraints.
 
 The port registers of each clock must lie within the sign-off's window of the clock's mean arrival (0.5 ns for ``clk``, 1.2 ns for ``ring_clk``). scripts/clock_report reports insertion delay, skew and the port registers' spread per clock and corner, and fails outside the window.
 
@@ -633,7 +633,7 @@ The plan first estimated about 32,000 cells. The design holds over three times t
    * - total
      - 81,110
 
-The flow's synthesis of the frozen RTL (commit 2522a49; flow/config.mk, with ABC in one delay-oriented mapping pass and each adder mapped on its own through flow/synth.tcl) gives 107,016 cells without buffers and ties, with 15,083 flip-flops, and 1.746 mm2 of standard cells without ABC's buffers. The 150 adders hold 22,716 of those cells. The eight SRAMs take 0.745 mm2. The planned size is corrected to 110,000 cells, which covers the frozen count, and the sign-off's size bar is 1.5 times that, 165,000 cells. ``LANE_MULTIPLIERS`` stays at 4, the only value with a schedule, and nothing is cut or added to move the count.
+The flow's synthesis of the frozen RTL (commit 2522a49; flow/config.mk, with ABC in one delay-oriented mapping pass and each adder mapped on its own through flow/synth.tcl) gives 107,016 cells without buffers and ties, with 15,083 flip-flops, and 1.746 mm2 of standard cells without ABC's buffers. The flow now maps each unit instance of the top apart as well and flattens it afterwards, so that every cell is named under its unit, and keeps the operand select flops of different consumers apart. Its synthesis of the same RTL (commit 5798986, runs/synthesis.rst) gives 108,238 logic cells and 8 SRAMs, 15,199 flip-flops and 1.763 mm2 of standard cells, 46.4% of the frozen core with the SRAMs, and scripts/check_units finds no logic cell without a unit. The 150 adders hold 22,716 of those cells. The eight SRAMs take 0.745 mm2. The planned size is corrected to 110,000 cells, which covers the frozen count, and the sign-off's size bar is 1.5 times that, 165,000 cells. ``LANE_MULTIPLIERS`` stays at 4, the only value with a schedule, and nothing is cut or added to move the count.
 
 RTL freeze
 ----------
@@ -672,4 +672,12 @@ The die is a rectangle of aspect 4.5 to 1, long side east to west, and the core 
 The SRAMs stand in two rows against the north and south core edges, 10 um apart, with the north row in R0 and the south row in MX, since the SRAM's signal pins are all on its bottom edge and these orientations face them to the middle band. The north row holds plate 0 even, the pose-in window, and plates 1, 2 and 3 even; the south row holds plates 0, 1 and 2 odd, the pose-out window, and plate 3 odd. Each window is the core width less four SRAMs and two gaps, and holds its 201 or 202 pins at a pitch of 8.16 um, against 1.5 um at least. Pose-in pins lie in the west half of the north edge and pose-out pins in the east half of the south edge, on Metal4; ring, clock, reset and scan pins are on the west edge, on Metal3. A 40 um keep-out covers each SRAM's pin edge, and keep-outs fill the gaps between neighbours. Rows stop 2.40 um (five sites) short of each SRAM's side edges: the SRAM's n-well reaches its side and a cell's n-well reaches 0.30 um past the row end, and the well rules of the kit (NW.b1) ask 1.8 um between them.
 
 The grid has Metal1 rails, Metal5 straps that cross every SRAM and connect to its Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps that carry the block's supply pins; TopMetal2 is left to the chip. Signals are routed on Metal2 to Metal5. After global placement each bank output register is moved beside its SRAM data pin, just past the keep-out (flow/global_place.tcl), so that the SRAM outputs drive short nets; bank fences (flow/fences.tcl) would hold them there but make global placement diverge, and are left off.
+
+The units are held together by exclusive regions through global placement (flow/regions.tcl). In the middle band, 30 um inside the SRAM halos on both sides (y = 207.90 to 910.98 um), lie from west to east lane 0, lane 1, the central block (u_sched, u_reduce and u_out), lane 2 and lane 3, with 30 um channels between them. Each region is as wide as its cells with scan flip-flops need at the flow's placement density of 0.60, and the central block is centred on the middle of the core, where the east end of the pose-in window meets the west end of the pose-out window. The lanes take about 1,010 um each and the central block 528 um, so the regions run from x = 165 to 4,868 um. The ring node, the register block and the reset synchronisers stay free near their west pins, and the crossbar and bank logic stay free in the channels and in the rows beside the SRAM pins, where the bank output registers are moved after global placement. The repair and tree buffers that follow add 15 to 20% to a lane's area, which brings a region to about 70%.
+
+A check before global placement (flow/region_check.tcl) stops the flow when a region's cells take over 70% of its rows or the other cells over 60% of the rows outside every region. The placer subtracts every placement blockage of the core from each region's area, so the SRAM keep-outs are held aside during global placement, with no rows under them. After global placement the regions are released and the keep-outs restored, so that the buffers of repair, the clock tree and the ECO stage are legalised beside the cells they serve.
+
+``pose_in_valid`` and ``pose_in_ready`` stand at the east end of the pose-in pin row, beside the scheduler. Admission stays combinational, since the first update is in cycle 18 after the accepting cycle and a registered valid would make the first iteration 19 cycles.
+
+``scan_en`` reaches over 15,000 enable pins. After the chains are stitched it gets a tree of sg13g2_buf_4 built by location, eight loads a buffer (flow/scan_enable_tree.tcl, 2,211 buffers in four levels).
 
