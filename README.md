@@ -19,9 +19,9 @@ Layout figures come from the first layout (runs/first-layout.rst), whose netlist
 | Latency, input to output | 76 cycles at most | 75 | bench, every run, 162a901 |
 | Iteration, pose update to update | 18 cycles at most | 18, 17, 17 (updates in cycles 18, 35 and 52) | bench with the update probe, tests/unit/bench_bounds.sh, 2522a49 |
 | Accuracy, RMS against the floating-point reference | 0.15 nm, 0.5 nrad | x 0.088, y 0.087, z 0.077 nm; Rx 0.364, Ry 0.314, Rz 0.355 nrad | `python3 model/accuracy.py`, 10,000 poses |
-| Bench bit-exact to the model | all runs | 12 of 12 runs pass (46 s in all, over the 40 s the sign-off asks) | sign-off bench, 162a901 |
+| Bench bit-exact to the model | all runs | 12 of 12 runs pass, 34.5 s in all against the 40 s the sign-off asks (42 s at 3f0d0f7; runs/bench-mutants.rst) | sign-off bench, e9eba9e |
 | Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off coverage, 162a901 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | sign-off mutants, 162a901 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | sign-off mutants, e9eba9e |
 | Carry-save faults planted in a copy | each caught | 4 of 4 | sign-off faults, 162a901 |
 | Gate-level simulation, synthesised and final netlists | every run from four starts | 24 of 24 | sign-off gatesim, first layout |
 | Size | 110,000 cells planned; the sign-off's bar 165,000 | 107,016 cells without buffers and ties | synthesis of the frozen RTL, 2522a49 |
@@ -52,9 +52,9 @@ Open:
 - Setup timing. After the carry-save change the worst paths are long single wires into lane registers (the plate-select masks, the update broadcast into the lane pose registers, the operand selects) and `pose_in_valid` into the scheduler; three placements missed the -0.376 ns bound, the best by 0.97 ns (runs/trial-placement-12.rst).
 - The second layout: global routing stops on nine overflowed edges in its incremental routes after repair, so detailed routing, the final stage, the GDS, the hand-off views and the whole sign-off have not been run on the frozen RTL.
 - The ECO stage (flow/eco.tcl, `make final ECO=1`) repairs the routed and extracted database; on the first layout's database it took setup from -4.08 to -3.20 ns and hold to +0.05 ns before routing again, but its detailed routing has not been run on a full layout.
-- Mutants: 25 of 30 against 26. Survivors 3 and 23 change no output (a constant of the held residue's controls, and an index clamp of `< 0` against `< 1`), 16 changes one mask bit that is 0 either way, 8 only adds SRAM reads during map writes that no output uses, and 11 is the never-reset first stage of a synchroniser; the sign-off's proofs did not finish on them.
+- Mutants: 25 of 30 against 26. The five survivors change no output at the specified clocks (runs/bench-mutants.rst gives the reason for each), but neither the sign-off's proofs nor the project's own sby miter of the scheduler finished on them.
 - scripts/check_selects fails: synthesis still merges some operand-select flops of different consumers.
-- The bench's runs take 46 s in all, over the 40 s the sign-off asks, and the whole-map run uses a 100 ns core clock.
+- The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
