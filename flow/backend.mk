@@ -1,9 +1,5 @@
 # global placement
-# The unit regions hold each unit together, and timing-driven placement
-# stopped for over 20 minutes in its first buffering pass with them, reducing
-# the parasitics of one large net again and again. Buffering waits for the
-# resize step after global placement.
-export GPL_TIMING_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/global_place_pre.tcl
 
 # clock tree
 # flow/clock.tcl builds the tree and repairs timing in a stage of its own,

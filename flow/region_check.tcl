@@ -22,9 +22,9 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
   foreach region [$block getRegions] {
     set inside 0.0
-    foreach region_box [$region getBoundaries] {
-      set inside [expr {$inside + [overlap [$box xMin] [$box xMax] [$region_box xMin] [$region_box xMax]] \
-        * double([overlap [$box yMin] [$box yMax] [$region_box yMin] [$region_box yMax]])}]
+    foreach boundary [$region getBoundaries] {
+      set inside [expr {$inside + [overlap [$box xMin] [$box xMax] [$boundary xMin] [$boundary xMax]] \
+        * double([overlap [$box yMin] [$box yMax] [$boundary yMin] [$boundary yMax]])}]
     }
     dict set region_rows [$region getName] [expr {[dict get $region_rows [$region getName]] + $inside}]
   }

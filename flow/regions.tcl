@@ -1,5 +1,6 @@
-# Unit regions in the middle band, west to east: lane 0, lane 1, the central
-# block, lane 2, lane 3. Unguided, the placer put lane 0 at the east end and
+# Unit regions in the middle band, west to east: the ring node with the
+# register block, lane 0, lane 1, the central block with the scheduler along
+# its top, lane 2, lane 3. Unguided, the placer put lane 0 at the east end and
 # split lanes 1 and 2 in two, so lane wires ran up to 2 mm. The regions hold
 # each unit through global placement only; flow/global_place.tcl releases
 # them before the buffers of repair, the clock tree and the ECO stage come in.
@@ -38,10 +39,14 @@ set region_top [snap [expr {$band_top - $channel}] $row_height [$core yMin] -1]
 set region_height [expr {$region_top - $region_bottom}]
 
 # units by instance path
+# The core reset synchroniser drives every core register's reset, so it sits
+# in the middle with the central block rather than by its west pin.
 set units {
+  ring {u_ring u_regs u_ring_reset}
   lane_0 {g_lane[0].u_lane}
   lane_1 {g_lane[1].u_lane}
-  central {u_sched u_reduce u_out}
+  central {u_reduce u_out u_core_reset}
+  scheduler {u_sched}
   lane_2 {g_lane[2].u_lane}
   lane_3 {g_lane[3].u_lane}
 }
@@ -62,39 +67,58 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-# widths from the units' cells, the central block on the middle of the core
 foreach {name prefixes} $units {
   if {![llength $members($name)]} {
     utl::error FLW 1000 "no cell of $prefixes in the netlist"
   }
-  set width($name) [snap [expr {$area($name) / $region_fill / $region_height}] $site_width 0 1]
 }
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set left(central) [snap [expr {$middle - $width(central) / 2}] $site_width [$core xMin] -1]
-set left(lane_1) [expr {$left(central) - $channel - $width(lane_1)}]
-set left(lane_0) [expr {$left(lane_1) - $channel - $width(lane_0)}]
-set left(lane_2) [expr {$left(central) + $width(central) + $channel}]
-set left(lane_3) [expr {$left(lane_2) + $width(lane_2) + $channel}]
+
+# Regions west to east from the core's edge, each as wide as its cells need
+# at the region fill. The register block and ring node (u_regs drives every
+# lane's configuration and the plate origins) spread over 2 mm of the pose-in
+# window without a region. The scheduler takes a strip along the top of the
+# central block, under the pose-in handshake pins, and the reduction tree
+# with the pose store and the output stage the rest below it.
+proc width_for {area height fill grid} {
+  return [expr {int(ceil($area / $fill / $height / $grid)) * $grid}]
+}
+set channel_x [snap $channel $site_width 0 1]
+set x [expr {[$core xMin] + $channel_x}]
+# The ring region is filled to 68%, since at 60% the lanes end 4 um past the
+# core's east channel, and its registers see little repair.
+foreach name {ring lane_0 lane_1 central lane_2 lane_3} {
+  set unit_area $area($name)
+  if {$name eq "central"} {
+    set unit_area [expr {$unit_area + $area(scheduler)}]
+  }
+  set fill [expr {$name eq "ring" ? 0.68 : $region_fill}]
+  set width [width_for $unit_area $region_height $fill $site_width]
+  set region_box($name) [list $x $region_bottom [expr {$x + $width}] $region_top]
+  set x [expr {$x + $width + $channel_x}]
+}
+lassign $region_box(central) central_left central_bottom central_right central_top
+set strip [expr {max(2, int(ceil($area(scheduler) / $region_fill / ($central_right - $central_left) / $row_height))) * $row_height}]
+set region_box(scheduler) [list $central_left [expr {$central_top - $strip}] $central_right $central_top]
+set region_box(central) [list $central_left $central_bottom $central_right [expr {$central_top - $strip}]]
 
 set boxes [open $::env(REPORTS_DIR)/2_regions.txt w]
 foreach {name prefixes} $units {
-  set right [expr {$left($name) + $width($name)}]
-  if {$left($name) < [$core xMin] + $channel || $right > [$core xMax] - $channel} {
+  lassign $region_box($name) left bottom right top
+  if {$right > [$core xMax] - $channel} {
     utl::error FLW 1001 "region $name does not fit in the core"
   }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $left($name) $region_bottom $right $region_top
+  odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region $name]
   foreach inst $members($name) {
     $group addInst $inst
   }
-  puts $boxes "$name $left($name) $region_bottom $right $region_top"
+  puts $boxes "$name $left $bottom $right $top"
   utl::info FLW 1002 [format "region %s: %d cells, %.0f um2, x %.2f to %.2f um, y %.2f to %.2f um" \
     $name [llength $members($name)] [expr {$area($name) / $dbu / $dbu}] \
-    [expr {$left($name) / double($dbu)}] [expr {$right / double($dbu)}] \
-    [expr {$region_bottom / double($dbu)}] [expr {$region_top / double($dbu)}]]
+    [expr {$left / double($dbu)}] [expr {$right / double($dbu)}] \
+    [expr {$bottom / double($dbu)}] [expr {$top / double($dbu)}]]
 }
 close $boxes
 

@@ -1,7 +1,8 @@
 # scan enable tree
 # scan_en reaches the enable of every flip-flop and clock gate, over 15,000
-# pins on one net. The resize step after global placement re-estimates the
-# whole net after every buffer it adds, and stalled for over ten minutes on it.
+# pins on one net. Placement's buffering re-estimates the whole net after
+# every buffer it adds, and stalled for over ten minutes on it, so the net is
+# held out of it (flow/global_place_pre.tcl).
 # The net gets its own tree of sg13g2_buf_4 by location here, eight loads a
 # buffer, the cells' fanout limit. The tree is built in the database, since
 # the resizer's insert_buffer stops on the parasitics that stitching left
@@ -22,14 +23,16 @@ if {[llength $loads] == 1} {
   }
 }
 set root [$net getName]
+[[$block findBTerm scan_en] getNet] setDoNotTouch 0
+$net setDoNotTouch 0
 
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# One level a pass: loads in columns of 64 by x, each column cut into groups
-# of eight by y, a buffer at each group's centre.
+# One level a pass, up to a single root buffer: loads in columns of 64 by x,
+# each column cut into groups of eight by y, a buffer at each group's centre.
 set level 0
 set added 0
 while {1} {
@@ -39,7 +42,7 @@ while {1} {
       lappend loads [concat [pin_location $iterm] [list $iterm]]
     }
   }
-  if {[llength $loads] <= $fanout} break
+  if {[llength $loads] <= 1} break
   set loads [lsort -integer -index 0 $loads]
   for {set first 0} {$first < [llength $loads]} {incr first $column} {
     set strip [lsort -integer -index 1 [lrange $loads $first [expr {$first + $column - 1}]]]
