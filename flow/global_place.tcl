@@ -90,4 +90,10 @@ utl::info FLW 970 "$moved cells moved beside the SRAM data outputs"
 
 # chains stitched by location, now that cells have places
 source [file join [file dirname [info script]] scan_stitch.tcl]
-source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
+# scan enable tree free for repair, as flow/global_place_pre.tcl built it
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}

@@ -1,8 +1,7 @@
 # scan enable tree
 # scan_en reaches the enable of every flip-flop and clock gate, over 15,000
-# pins on one net. Placement's buffering re-estimates the whole net after
-# every buffer it adds, and stalled for over ten minutes on it, so the net is
-# held out of it (flow/global_place_pre.tcl).
+# pins on one net, which placement's buffering stalls on (over ten minutes
+# re-estimating it).
 # The net gets its own tree of sg13g2_buf_4 by location here, eight loads a
 # buffer, the cells' fanout limit. The tree is built in the database, since
 # the resizer's insert_buffer stops on the parasitics that stitching left
@@ -23,8 +22,6 @@ if {[llength $loads] == 1} {
   }
 }
 set root [$net getName]
-[[$block findBTerm scan_en] getNet] setDoNotTouch 0
-$net setDoNotTouch 0
 
 proc pin_location {iterm} {
   set box [[$iterm getInst] getBBox]
