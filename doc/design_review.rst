@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. A second review of the plan later added five cases (C1 to C5), the design work itself found rows D1 to D5, and an independent review of the carry-save change to the multiply-add units, worked from the requirements, the specification and the change, gave rows M1 to M9. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=...``); checks of the flow and sign-off are named by their script or check.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. A second review of the plan later added five cases (C1 to C5), the design work itself found rows D1 to D5, an independent review of the carry-save change to the multiply-add units, worked from the requirements, the specification and the change, gave rows M1 to M9, and a review of the closure plan after the second layout, worked from the requirements, the plan, the flow scripts, the run records and the placement picture, gave rows U1 to U3 (its fourth finding, on the planned size, was not adopted, for the reason the specification's size section gives). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=...``); checks of the flow and sign-off are named by their script or check.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,19 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - None needed: partials reach at most 2^14 in passes and 2^15 in the final pass, sums at most 2^17.
      - every bench run; the fault dropped_carry_row
+   * - U1
+     - Buffers that the clock tree, repair and the ECO stage insert inside a lane region join no group, so legalisation would move each up to about 380 um out of the region or stop (DPL-0036), and a leaf buffer or hold buffer that far from its loads misses the clock slew limit or no longer repairs its path.
+     - high
+     - The regions hold the units through global placement only and are released before the resize step, so every later buffer is legalised beside what it serves.
+     - the legalisation figures of each placement and the clock slew and hold of the sign-off run (runs/closure.rst)
+   * - U2
+     - A registered ``pose_in_valid`` would put the first update in cycle 19 after the accepting cycle, and a ready decided without the current valid would admit a second pose one cycle later; the path is long only because the handshake pins stood at x = 840 um, 1.66 mm from the scheduler.
+     - high
+     - Admission stays combinational, and ``pose_in_valid`` and ``pose_in_ready`` stand at the east end of the pose-in pin row, above the scheduler's strip at the top of the central block.
+     - tests/unit/bench_bounds.sh (latency 75 of 76, iteration 18 of 18) and the placed slack of the scheduler's ready register (runs/closure.rst)
+   * - U3
+     - Lane regions of 0.35 mm2 sized without scan would be 73% full, over the fill check and the placement density, and a region of full band height would take the rows where the bank output registers stand beside the SRAM pins.
+     - medium
+     - Each region is sized from its cells with scan flip-flops at the placement density of 0.60 and ends 30 um short of the SRAM halos.
+     - flow/region_check.tcl before global placement, seen to fail on the quarter-core regions (tests/unit/region_check.sh), and the SRAM output capacitance in the sign-off run
+

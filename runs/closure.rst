@@ -1,0 +1,62 @@
+Closure of the frozen RTL
+=========================
+
+The frozen RTL (commit 2522a49) was taken through the flow with each unit kept through mapping (runs/synthesis.rst) and held together by regions during global placement. Every figure below names the commit of the flow that made it. Timing is read with constraints/func.sdc at the slow corner, placement parasitics and the sign-off's 5% derates, on the stage's database (ideal clocks at placement, propagated after the tree).
+
+Synthesis
+---------
+
+The synthesis of commit 5798986 gives 108,238 logic cells, 15,199 flip-flops and 1,762,540 um2 of standard cells (Liberty), with every logic cell named under its unit. scripts/check_units passes on it (0 of 108,238 cells without a unit) and fails on the flat synthesis of 2522a49 (68,961 of 107,008, 64.4%). scripts/check_selects passes with 64 select registers and fails on the merged netlist (38 flops). Both run in the synth stage.
+
+Floorplan by unit, first attempt
+--------------------------------
+
+Flow of commit 3024aed with the fixes below. Regions for lane 0, lane 1, the central block (u_sched, u_reduce, u_out), lane 2 and lane 3 were sized at the placement density and laid west to east with the central block on the middle of the core::
+
+    [INFO FLW-1002] region lane_0: 26343 cells, 427378 um2, x 164.64 to 1177.92 um, y 207.90 to 910.98 um
+    [INFO FLW-1002] region central: 9980 cells, 222632 um2, x 2253.12 to 2781.12 um, y 207.90 to 910.98 um
+    [INFO FLW-1005] region lane_0: 427378 um2 of cells in 712417 um2 of rows, 60.0%
+    [INFO FLW-1007] outside the regions: 150524 um2 of cells in 1153661 um2 of rows, 13.0%
+
+Three faults of the tools were found on the way and fixed in the flow.
+
+- Global placement stopped on the first region (``GPL-0301 Utilization 111.949 % exceeds 100%``), with 291,479 um2 of fixed area counted inside a region of 708,367 um2 that holds no fixed cell. The placer's region set-up marks every placement blockage of the core as unusable for each region, wherever it lies, so the 257,385 um2 of SRAM keep-outs were subtracted from every region. cut_rows has already left no row under the keep-outs, so flow/regions.tcl holds them aside through global placement and flow/global_place.tcl restores them. The regions then stood at 60 to 66% in the placer's count, with its cell padding.
+- Timing-driven global placement stopped for over 20 minutes in its first buffering pass, in parasitic reduction of one net (``sta::ReduceToPi::reducePiDfs`` under ``rsz::RepairDesign::repairNet``). The largest signal net is the scan enable behind its port buffer, with 15,472 pins. With timing-driven placement off, the resize step stalled on the same net. The net now gets its own tree of sg13g2_buf_4 by location after stitching (flow/scan_enable_tree.tcl, 2,211 buffers in four levels, built in the database, since the resizer's insert_buffer stopped there with EST-0104).
+- The region check (flow/region_check.tcl) is seen to fail on the quarter-core lane regions of commit 9d8ba84 (tests/unit/region_check.sh, in CI)::
+
+    [INFO FLW-1007] outside the regions: 373157 um2 of cells in 315742 um2 of rows, 118.2%
+    [WARNING FLW-1008] the rows outside the regions are 118.2% full, over 60%
+
+Legalisation after the regions were released moved 136,797 cells by 3.1 um on average and 80.4 um at most (3_5_place_dp.log). The placement picture shows every lane in its place, lane 0 in the west, and the central block between lanes 1 and 2, but the register block and ring node spread along the whole pose-in window and down the west end, and the scheduler at the south-west corner of the central block, 700 um from its handshake pins.
+
+Timing of the first attempt, without timing-driven placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - ``xbar`` (ns)
+     - ``reduce`` (ns)
+   * - placement (ideal clocks)
+     - -9.039
+     - -12,286.2
+     - 6,259
+     - +3.290
+     - -1.133
+   * - clock tree, before repair (clock stage report, flow constraints)
+     - -9.565
+     - -23,864.6
+     -
+     -
+     -
+   * - clock tree, after repair
+     - -3.080
+     - -4,591.0
+     - 5,047
+     - +3.071
+     - -1.351
+
+The placed paths were config writes inside the register block (``u_regs.cfg_addr[1]`` into ``u_regs.plate_x0[162]``, -9.04 ns, 16 ns of arrival through buf_1 fan-out trees across 2 mm), the scheduler's broadcast into the lanes (``u_sched.engine_empty`` into ``g_lane[2].u_lane.bcast_oy``, -8.0 ns) and the core reset into the east banks (-6.2 ns from the west end). After the tree's repair the worst paths are inside the lanes (3,812 of 5,047 endpoints), for example ``a_select[19]`` into ``part_carry[89]`` in lane 0 at -3.04 ns: about 9 ns of logic, of which some 2.5 ns are fan-out buffers (sg13g2_buf_1 and _2 at eight loads each) that the non-timing-driven resize step put in. The tree itself cost 0.5 ns between placement and the tree, against 2.8 ns in the second layout, with insertion of 3.4 to 3.8 ns at the lane registers (a buffer every 300 um on the trunk).
