@@ -92,8 +92,9 @@ utl::info FLW 970 "$moved cells moved beside the SRAM data outputs"
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # scan enable tree free for repair, as flow/global_place_pre.tcl built it
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_enable_buffer_* [$inst getName]]} {
-    $inst setDoNotTouch 0
+[[[ord::get_db_block] findBTerm scan_en] getNet] setDoNotTouch 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    $net setDoNotTouch 0
   }
 }

@@ -6,8 +6,12 @@
 # has moved it with the cells, since the stock step removes every buffer
 # before it places.
 source [file join [file dirname [info script]] scan_enable_tree.tcl]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_enable_buffer_* [$inst getName]]} {
-    $inst setDoNotTouch 1
+# The nets are held, not the buffers: buffering stops on a net whose loads
+# are held (RSZ-3006).
+set block [ord::get_db_block]
+[[$block findBTerm scan_en] getNet] setDoNotTouch 1
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    $net setDoNotTouch 1
   }
 }
