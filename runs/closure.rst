@@ -60,3 +60,55 @@ Timing of the first attempt, without timing-driven placement:
      - -1.351
 
 The placed paths were config writes inside the register block (``u_regs.cfg_addr[1]`` into ``u_regs.plate_x0[162]``, -9.04 ns, 16 ns of arrival through buf_1 fan-out trees across 2 mm), the scheduler's broadcast into the lanes (``u_sched.engine_empty`` into ``g_lane[2].u_lane.bcast_oy``, -8.0 ns) and the core reset into the east banks (-6.2 ns from the west end). After the tree's repair the worst paths are inside the lanes (3,812 of 5,047 endpoints), for example ``a_select[19]`` into ``part_carry[89]`` in lane 0 at -3.04 ns: about 9 ns of logic, of which some 2.5 ns are fan-out buffers (sg13g2_buf_1 and _2 at eight loads each) that the non-timing-driven resize step put in. The tree itself cost 0.5 ns between placement and the tree, against 2.8 ns in the second layout, with insertion of 3.4 to 3.8 ns at the lane registers (a buffer every 300 um on the trunk).
+
+Floorplan by unit, second attempt
+---------------------------------
+
+Flow of commit 2bc0db0 with the fix of the commit after it (the scan enable tree held by its nets), on the same synthesis. The paths of the first attempt called for three changes, all in one run:
+
+- The register block and ring node get a region at the west end, beside their pins (filled to 68%, so that the lanes still fit the core with 30 um channels), since their config writes ran through buf_1 trees spread over 2 mm.
+- The scheduler gets a strip of six rows along the top of the central block, under the handshake pins, and the core reset synchroniser moves into the central block, so that the reset reaches both ends of the strip from the middle.
+- Timing-driven placement is on again. Its buffering passes stalled on the scan enable net, so the net's tree is built before global placement, on the places of the first global placement, and its nets are held out of buffering until stitching is done.
+
+::
+
+    [INFO FLW-1002] region ring: 2944 cells, 87452 um2, x 48.00 to 231.36 um, y 207.90 to 910.98 um
+    [INFO FLW-1002] region lane_0: 26343 cells, 427378 um2, x 261.60 to 1274.88 um, y 207.90 to 910.98 um
+    [INFO FLW-1002] region central: 9717 cells, 216659 um2, x 2350.56 to 2879.04 um, y 207.90 to 888.30 um
+    [INFO FLW-1002] region scheduler: 272 cells, 6222 um2, x 2350.56 to 2879.04 um, y 888.30 to 910.98 um
+    [INFO FLW-1002] region lane_3: 26297 cells, 427170 um2, x 3953.76 to 4966.56 um, y 207.90 to 910.98 um
+    [INFO FLW-1005] region ring: 87452 um2 of cells in 128917 um2 of rows, 67.8%
+    [INFO FLW-1007] outside the regions: 62824 um2 of cells in 1024407 um2 of rows, 6.1%
+    [INFO GPL-0107] Timing-driven: repair_design delta area: 151693.031 um^2 (+155.52%)
+
+Legalisation moved the cells by 3.5 um on average and 81.7 um at most. Placement now meets its bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - ``xbar`` (ns)
+     - ``reduce`` (ns)
+   * - second layout (flat synthesis, 9c4e3bd)
+     - -0.973
+     - -36.6
+     - 200
+     - +3.089
+     - -0.182
+   * - first attempt by unit (3024aed and fixes)
+     - -9.039
+     - -12,286.2
+     - 6,259
+     - +3.290
+     - -1.133
+   * - second attempt by unit (2bc0db0 and fix)
+     - -0.345
+     - -2.6
+     - 31
+     - +1.837
+     - +0.621
+
+The 31 failing endpoints are the tree's input registers from lane 0, the farthest lane (``g_lane[0].u_lane.tree_final`` into ``u_reduce.tsum_q[17]``, -0.345 ns), the plate-select shift inside lane 0 (-0.181 ns), and the scheduler's update stage into lane 2's pose registers (-0.111 ns). runs/placement-units.png is this placement, coloured by unit, with the regions drawn.
