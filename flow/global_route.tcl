@@ -1,8 +1,12 @@
 # Leave Metal2 free for pin access, which keeps detailed routing short.
-# The strip runs east to west, so its long nets need the horizontal layers:
-# the second layout used 66% of Metal3 at an adjustment of 0.5 and 54% of
+# The strip runs east to west, so its long nets need the horizontal layers.
+# The second layout used 66% of Metal3 at an adjustment of 0.5 and 54% of
 # Metal5, and overflowed on both (runs/second-layout.rst), while Metal4 stood
-# at 31%. Metal3 gives back tracks at 0.3.
+# at 31%. The placement by unit used 74% of Metal3 at 0.3 and 60% of Metal5
+# at 0.15 and still overflowed 17 Metal5 edges, at the corner of the north
+# SRAM row beside the central block and along lane 1's east edge
+# (runs/closure.rst), so both horizontal layers give back more tracks.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.05
