@@ -64,7 +64,7 @@ The placed paths were config writes inside the register block (``u_regs.cfg_addr
 Floorplan by unit, second attempt
 ---------------------------------
 
-Flow of commit 2bc0db0 with the fix of the commit after it (the scan enable tree held by its nets), on the same synthesis. The paths of the first attempt called for three changes, all in one run:
+Flow of commit 102aa62, on the same synthesis. The paths of the first attempt called for three changes, all in one run:
 
 - The register block and ring node get a region at the west end, beside their pins (filled to 68%, so that the lanes still fit the core with 30 um channels), since their config writes ran through buf_1 trees spread over 2 mm.
 - The scheduler gets a strip of six rows along the top of the central block, under the handshake pins, and the core reset synchroniser moves into the central block, so that the reset reaches both ends of the strip from the middle.
@@ -104,7 +104,7 @@ Legalisation moved the cells by 3.5 um on average and 81.7 um at most. Placement
      - 6,259
      - +3.290
      - -1.133
-   * - second attempt by unit (2bc0db0 and fix)
+   * - second attempt by unit (102aa62)
      - -0.345
      - -2.6
      - 31
@@ -112,3 +112,40 @@ Legalisation moved the cells by 3.5 um on average and 81.7 um at most. Placement
      - +0.621
 
 The 31 failing endpoints are the tree's input registers from lane 0, the farthest lane (``g_lane[0].u_lane.tree_final`` into ``u_reduce.tsum_q[17]``, -0.345 ns), the plate-select shift inside lane 0 (-0.181 ns), and the scheduler's update stage into lane 2's pose registers (-0.111 ns). runs/placement-units.png is this placement, coloured by unit, with the regions drawn.
+
+Clock tree of the second attempt
+--------------------------------
+
+The clock stage (flow/clock.tcl, a trunk buffer every 300 um) reported, with the flow constraints::
+
+    before repair: setup WNS -2.625 ns, TNS -4433.8 ns, hold WNS -1.004 ns
+    after repair: setup WNS -1.289 ns, TNS -2195.7 ns, hold WNS 0.028 ns
+    group xbar: WNS 1.836 ns
+    group reduce: WNS 0.335 ns
+
+Read with constraints/func.sdc after the tree (port budgets from the mean arrival), setup is -0.978 ns over 180 endpoints (TNS -29.9 ns) and hold +0.074 ns at the slow corner. The worst paths are the register block's configuration writes into the clock-gate enables of lane 2's configuration fields (``u_regs.cfg_addr[9]`` into ``g_lane[2].u_lane.g_set[0].u_oy.u_gate.u_cell/GATE``, -0.978 ns), which run from the west region 2.7 to 3.7 mm east, then the scheduler's broadcast into lanes 0 and 2 (72 endpoints) and the register block into lanes 2 and 3 (51). The tree cost 2.3 ns of setup between placement and the tree before repair, against 0.5 ns in the first attempt, where the placement itself was far from the clock. Insertion at the lane registers is 3.4 to 3.9 ns.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Adjustments Metal2 / 3 / 4 / 5
+     - Usage Metal2 / 3 / 4 / 5
+     - Overflowed edges
+   * - second layout (flat synthesis)
+     - 0.65 / 0.5 / 0.15 / 0.15
+     - 57% / 66% / 31% / 54%
+     - 9 (1 on Metal3, 8 on Metal5)
+   * - first attempt by unit
+     - 0.65 / 0.3 / 0.15 / 0.15
+     - 62% / 67% / 32% / 51%
+     - 0
+   * - second attempt by unit
+     - 0.65 / 0.3 / 0.15 / 0.15
+     - 65% / 74% / 45% / 60%
+     - 19 (1 on Metal2, 1 on Metal3, 17 on Metal5)
+
+The second attempt's edges lie at the west corner of the north SRAM row beside the central block (x = 2,635 to 2,650 um, y = 842 to 986 um) and along lane 1's east edge and the bank output rows of plate 2 odd (x = 1,915 to 2,189 um), where the partial sums and the broadcast cross into the central block. Timing-driven placement kept its 13,196 buffers (+5.3% area) and packed the lanes, so the horizontal layers carry more than in the first attempt. The flow no longer passes overflow to the detailed router, so the stage stopped. Metal3 and Metal5 now give back more tracks (0.2 and 0.05, commit 1c3a365).
