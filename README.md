@@ -2,11 +2,11 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL is frozen at commit 2522a49, after the multiply-add units were changed to hand a carry-save pair to their readers, and its outline is frozen in flow/config.mk. A first layout of the earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The second layout, of the frozen RTL with the floorplan, clock and constraint fixes that the first one called for, reached the clock tree and stopped in global routing on nine overflowed edges (runs/second-layout.rst), so it has not been signed off. Setup still misses 133 MHz: by 0.97 ns after placement and 1.32 ns after the clock tree at the slow corner in the functional mode (second layout, placed and clocked at commit 9c4e3bd), against 4.08 ns in the first layout. Unless a row names the second layout or the frozen RTL, layout figures are those of the first layout.
+The block is not signed off. The RTL is frozen at commit 2522a49, after the multiply-add units were changed to hand a carry-save pair to their readers, and its outline is frozen in flow/config.mk. A first layout of the earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The frozen RTL is now synthesised with every cell named under its unit and placed with each unit held in a region of its own (runs/closure.rst). Its placement meets the placed bound in the functional mode (-0.345 ns against -0.376 ns, flow of commit 102aa62), and after the clock tree setup misses by 0.98 ns at the slow corner. Global routing of that placement ended with 19 overflowed edges, so the layout has not been detail-routed, and the frozen RTL has no GDS and no sign-off run yet. Unless a row names the frozen RTL or a commit of its flow, layout figures are those of the first layout.
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
-Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The second layout's placement, coloured by unit, is in runs/placement-units.png (`make picture`).
+Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The placement of the frozen RTL by unit, coloured by unit with its regions drawn, is runs/placement-units.png (`make picture`, flow of commit 102aa62).
 
 ## Targets and results
 
@@ -24,10 +24,12 @@ Layout figures come from the first layout (runs/first-layout.rst), whose netlist
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | sign-off mutants, e9eba9e |
 | Carry-save faults planted in a copy | each caught | 4 of 4 | sign-off faults, 162a901 |
 | Gate-level simulation, synthesised and final netlists | every run from four starts | 24 of 24 | sign-off gatesim, first layout |
-| Size | 110,000 cells planned; the sign-off's bar 165,000 | 107,016 cells without buffers and ties | synthesis of the frozen RTL, 2522a49 |
-| Outline | 4.5:1, 46% starting utilization | die 5034.96 x 1118.88 um, core 4999.20 x 1081.08 um, 46.1% synthesised | flow/outline.tcl on the synthesis of 2522a49, frozen in flow/config.mk |
-| Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.973 ns in the functional mode, 200 endpoints (open) | second layout's placement, 9c4e3bd (runs/trial-placement-12.rst for the attempts before it) |
-| Setup, slow corner, after the clock tree | met | -1.316 ns in the functional mode, 1,232 endpoints, TNS -302.7 ns (open) | second layout's clock stage, 9c4e3bd, placement parasitics |
+| Size | 110,000 cells planned; the sign-off's bar 165,000 | 108,246 cells without buffers and ties (108,238 logic cells and 8 SRAMs), 15,199 flip-flops, 1,762,540 um2 | synthesis with units kept and select flops apart, 5798986 (runs/synthesis.rst) |
+| Cells named under a unit | over 99% of logic cells | 100% (scripts/check_units) | synth stage, 5798986 |
+| Outline | 4.5:1, 46% starting utilization | die 5034.96 x 1118.88 um (5,633,516 um2), core 4999.20 x 1081.08 um, 46.1% at freeze, 46.4% with the units kept | flow/outline.tcl on the synthesis of 2522a49, frozen in flow/config.mk |
+| Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.345 ns in the functional mode, 31 endpoints, TNS -2.6 ns; `xbar` +1.837, `reduce` +0.621 | placement by unit, flow 102aa62 (runs/closure.rst; -0.973 ns in the second layout) |
+| Setup, slow corner, after the clock tree | met | -0.978 ns in the functional mode, 180 endpoints, TNS -29.9 ns; hold +0.074 ns; `xbar` +1.836, `reduce` +0.335 (open) | clock stage of the placement by unit, flow 102aa62, placement parasitics |
+| Global routing | no overflow | 19 overflowed edges (17 on Metal5) at adjustments 0.3 and 0.15 on Metal3 and Metal5 (open); 0 on the first placement by unit | flow 102aa62 (runs/closure.rst) |
 | Setup, every mode and corner, final | met | -4.079 ns at the slow corner (2,726 endpoints), -0.507 ns at the typical corner | sign-off slack, first layout (open) |
 | Hold, every mode and corner, final | met | -0.047 ns, 9 to 55 scan-input endpoints per corner | sign-off slack, first layout (open) |
 | Group `xbar` | met | +3.109 ns after the clock tree | first layout |
@@ -46,14 +48,13 @@ Layout figures come from the first layout (runs/first-layout.rst), whose netlist
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review, with the review of the carry-save change; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen at 2522a49; the bench with its twelve runs, which measures the latency and iteration bounds itself and writes and reads back the whole map; coverage at 100%; the carry-save faults of the sign-off's faults check; the proof that the transform's carry-save pair never wraps (tests/formal); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder mapped apart with its depth checked after synthesis (scripts/check_adders); the hand-off views (`make views`); the first layout to GDS; the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
+Closed: the specification, the interface and the design review, with the review of the carry-save change; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen at 2522a49; the bench with its twelve runs, which measures the latency and iteration bounds itself and writes and reads back the whole map; coverage at 100%; the carry-save faults of the sign-off's faults check; the proof that the transform's carry-save pair never wraps (tests/formal); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with its region fill check (flow/regions.tcl, flow/region_check.tcl); the placed setup bound; the hand-off views (`make views`); the first layout to GDS; the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
-- Setup timing. After the carry-save change the worst paths are long single wires into lane registers (the plate-select masks, the update broadcast into the lane pose registers, the operand selects) and `pose_in_valid` into the scheduler; three placements missed the -0.376 ns bound, the best by 0.97 ns (runs/trial-placement-12.rst).
-- The second layout: global routing stops on nine overflowed edges in its incremental routes after repair, so detailed routing, the final stage, the GDS, the hand-off views and the whole sign-off have not been run on the frozen RTL.
+- Setup after the clock tree: -0.978 ns in the functional mode at the slow corner (180 endpoints), from the register block's configuration writes into the clock-gate enables of lanes 2 and 3, 2.7 to 3.7 mm from the west region, and the scheduler's broadcast into the lanes (runs/closure.rst).
+- Routing of the frozen RTL: global routing of the placement by unit ended with 19 overflowed edges at the corner of the north SRAM row beside the central block and along lane 1's east edge; Metal3 and Metal5 give back more tracks in commit 1c3a365, whose route has not finished. Detailed routing, the final stage, the GDS, the hand-off views and the whole sign-off have not been run on the frozen RTL.
 - The ECO stage (flow/eco.tcl, `make final ECO=1`) repairs the routed and extracted database; on the first layout's database it took setup from -4.08 to -3.20 ns and hold to +0.05 ns before routing again, but its detailed routing has not been run on a full layout.
 - Mutants: 25 of 30 against 26. The five survivors change no output at the specified clocks (runs/bench-mutants.rst gives the reason for each), but neither the sign-off's proofs nor the project's own sby miter of the scheduler finished on them.
-- scripts/check_selects fails: synthesis still merges some operand-select flops of different consumers.
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
 - signoff/pending lists every miss with its figure.
 
