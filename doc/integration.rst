@@ -3,7 +3,7 @@ Ordesa-MCE integration
 
 Ordesa-MCE is a hard macro that corrects the six-axis pose of one wafer stage. It sits in a strip between the head receiver to the north and the servo-link framer to the south, and the ASIC carries two copies, one per stage. This manual gives what the chip needs to place, supply, clock, reset, time and test the block. Ports, the pose format and the register ring are specified in Ordesa-MCE interface, and the floorplan and clocking in Ordesa-MCE specification.
 
-The block is not signed off. The layout of the frozen RTL has not reached routing, so every layout figure below comes from the first layout (RTL 8fb704c, run record First layout) and is marked so. The views of the final layout will replace them, and so will the figures here.
+The block is not signed off. The layout of the frozen RTL has been placed and clocked but not routed, so every layout figure below comes from the first layout (RTL 8fb704c, run record First layout) and is marked so. The views of the final layout will replace them, and so will the figures here.
 
 Views
 -----
@@ -86,7 +86,7 @@ Pins stand on the outline, 1 um deep and 0.2 um wide. The pin order files list e
      - Frozen floorplan: pitch (um)
    * - north, west half
      - head receiver
-     - ``pose_in_valid``, ``pose_in_ready``, ``pose_in_tag``, ``pose_in_data``
+     - ``pose_in_tag``, ``pose_in_data``, then ``pose_in_valid`` and ``pose_in_ready`` at the east end (frozen floorplan; first in the row in the first layout)
      - 202
      - Metal4
      - x = 852.00 to 2202.72, 6.72
@@ -307,7 +307,7 @@ Every flip-flop is a scan flip-flop on one of eight chains, stitched by location
      - ``clk``
      - 1757 each
 
-The first layout has 12,483 flip-flops. The frozen RTL has 15,083, so the chains of the final layout are longer (Ordesa-MCE specification, Size).
+The first layout has 12,483 flip-flops. The frozen RTL has 15,199 in its synthesis with the units kept, in chains of 187 (``ring_clk``) and 2,144 or 2,145 (``clk``) flip-flops after stitching by location (placement by unit, flow of commit 102aa62), so the chains of the final layout are longer (Ordesa-MCE specification, Size).
 
 Two copies
 ----------
