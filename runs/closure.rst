@@ -147,5 +147,9 @@ Global routing
      - 0.65 / 0.3 / 0.15 / 0.15
      - 65% / 74% / 45% / 60%
      - 19 (1 on Metal2, 1 on Metal3, 17 on Metal5)
+   * - second attempt by unit, commit 1c3a365
+     - 0.65 / 0.2 / 0.15 / 0.05
+     - 64% / 65% / 40% / 49%
+     - 0
 
-The second attempt's edges lie at the west corner of the north SRAM row beside the central block (x = 2,635 to 2,650 um, y = 842 to 986 um) and along lane 1's east edge and the bank output rows of plate 2 odd (x = 1,915 to 2,189 um), where the partial sums and the broadcast cross into the central block. Timing-driven placement kept its 13,196 buffers (+5.3% area) and packed the lanes, so the horizontal layers carry more than in the first attempt. The flow no longer passes overflow to the detailed router, so the stage stopped. Metal3 and Metal5 now give back more tracks (0.2 and 0.05, commit 1c3a365).
+The second attempt's edges lie at the west corner of the north SRAM row beside the central block (x = 2,635 to 2,650 um, y = 842 to 986 um) and along lane 1's east edge and the bank output rows of plate 2 odd (x = 1,915 to 2,189 um), where the partial sums and the broadcast cross into the central block. Timing-driven placement kept its 13,196 buffers (+5.3% area) and packed the lanes, so the horizontal layers carry more than in the first attempt. The flow no longer passes overflow to the detailed router, so the stage stopped. With Metal3 and Metal5 giving back more tracks (0.2 and 0.05, commit 1c3a365) the same placement routed globally without overflow in 9.5 minutes on twelve threads, and detailed routing started from it.

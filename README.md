@@ -2,7 +2,7 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL is frozen at commit 2522a49, after the multiply-add units were changed to hand a carry-save pair to their readers, and its outline is frozen in flow/config.mk. A first layout of the earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The frozen RTL is now synthesised with every cell named under its unit and placed with each unit held in a region of its own (runs/closure.rst). Its placement meets the placed bound in the functional mode (-0.345 ns against -0.376 ns, flow of commit 102aa62), and after the clock tree setup misses by 0.98 ns at the slow corner. Global routing of that placement ended with 19 overflowed edges, so the layout has not been detail-routed, and the frozen RTL has no GDS and no sign-off run yet. Unless a row names the frozen RTL or a commit of its flow, layout figures are those of the first layout.
+The block is not signed off. The RTL is frozen at commit 2522a49, after the multiply-add units were changed to hand a carry-save pair to their readers, and its outline is frozen in flow/config.mk. A first layout of the earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The frozen RTL is now synthesised with every cell named under its unit and placed with each unit held in a region of its own (runs/closure.rst). Its placement meets the placed bound in the functional mode (-0.345 ns against -0.376 ns, flow of commit 102aa62), and after the clock tree setup misses by 0.98 ns at the slow corner. Its global route has no overflow since Metal3 and Metal5 give back more tracks (commit 1c3a365). Detailed routing of it had not finished when these figures were written, so the frozen RTL has no GDS and no sign-off run yet. Unless a row names the frozen RTL or a commit of its flow, layout figures are those of the first layout.
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
@@ -29,7 +29,7 @@ Layout figures come from the first layout (runs/first-layout.rst), whose netlist
 | Outline | 4.5:1, 46% starting utilization | die 5034.96 x 1118.88 um (5,633,516 um2), core 4999.20 x 1081.08 um, 46.1% at freeze, 46.4% with the units kept | flow/outline.tcl on the synthesis of 2522a49, frozen in flow/config.mk |
 | Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.345 ns in the functional mode, 31 endpoints, TNS -2.6 ns; `xbar` +1.837, `reduce` +0.621 | placement by unit, flow 102aa62 (runs/closure.rst; -0.973 ns in the second layout) |
 | Setup, slow corner, after the clock tree | met | -0.978 ns in the functional mode, 180 endpoints, TNS -29.9 ns; hold +0.074 ns; `xbar` +1.836, `reduce` +0.335 (open) | clock stage of the placement by unit, flow 102aa62, placement parasitics |
-| Global routing | no overflow | 19 overflowed edges (17 on Metal5) at adjustments 0.3 and 0.15 on Metal3 and Metal5 (open); 0 on the first placement by unit | flow 102aa62 (runs/closure.rst) |
+| Global routing | no overflow | 0 overflowed edges at adjustments 0.2 and 0.05 on Metal3 and Metal5 (19 at 0.3 and 0.15) | placement by unit, flow 1c3a365 (runs/closure.rst) |
 | Setup, every mode and corner, final | met | -4.079 ns at the slow corner (2,726 endpoints), -0.507 ns at the typical corner | sign-off slack, first layout (open) |
 | Hold, every mode and corner, final | met | -0.047 ns, 9 to 55 scan-input endpoints per corner | sign-off slack, first layout (open) |
 | Group `xbar` | met | +3.109 ns after the clock tree | first layout |
@@ -52,7 +52,7 @@ Closed: the specification, the interface and the design review, with the review 
 
 Open:
 - Setup after the clock tree: -0.978 ns in the functional mode at the slow corner (180 endpoints), from the register block's configuration writes into the clock-gate enables of lanes 2 and 3, 2.7 to 3.7 mm from the west region, and the scheduler's broadcast into the lanes (runs/closure.rst).
-- Routing of the frozen RTL: global routing of the placement by unit ended with 19 overflowed edges at the corner of the north SRAM row beside the central block and along lane 1's east edge; Metal3 and Metal5 give back more tracks in commit 1c3a365, whose route has not finished. Detailed routing, the final stage, the GDS, the hand-off views and the whole sign-off have not been run on the frozen RTL.
+- Routing of the frozen RTL: the global route of the placement by unit has no overflow (commit 1c3a365), but its detailed routing had not finished, so the final stage, the GDS, the ECO stage, the hand-off views and the whole sign-off have not been run on the frozen RTL.
 - The ECO stage (flow/eco.tcl, `make final ECO=1`) repairs the routed and extracted database; on the first layout's database it took setup from -4.08 to -3.20 ns and hold to +0.05 ns before routing again, but its detailed routing has not been run on a full layout.
 - Mutants: 25 of 30 against 26. The five survivors change no output at the specified clocks (runs/bench-mutants.rst gives the reason for each), but neither the sign-off's proofs nor the project's own sby miter of the scheduler finished on them.
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
