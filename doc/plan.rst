@@ -673,11 +673,11 @@ The SRAMs stand in two rows against the north and south core edges, 10 um apart,
 
 The grid has Metal1 rails, Metal5 straps that cross every SRAM and connect to its Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps that carry the block's supply pins; TopMetal2 is left to the chip. Signals are routed on Metal2 to Metal5. After global placement each bank output register is moved beside its SRAM data pin, just past the keep-out (flow/global_place.tcl), so that the SRAM outputs drive short nets; bank fences (flow/fences.tcl) would hold them there but make global placement diverge, and are left off.
 
-The units are held together by exclusive regions through global placement (flow/regions.tcl). In the middle band, 30 um inside the SRAM halos on both sides (y = 207.90 to 910.98 um), lie from west to east lane 0, lane 1, the central block (u_sched, u_reduce and u_out), lane 2 and lane 3, with 30 um channels between them. Each region is as wide as its cells with scan flip-flops need at the flow's placement density of 0.60, and the central block is centred on the middle of the core, where the east end of the pose-in window meets the west end of the pose-out window. The lanes take about 1,010 um each and the central block 528 um, so the regions run from x = 165 to 4,868 um. The ring node, the register block and the reset synchronisers stay free near their west pins, and the crossbar and bank logic stay free in the channels and in the rows beside the SRAM pins, where the bank output registers are moved after global placement. The repair and tree buffers that follow add 15 to 20% to a lane's area, which brings a region to about 70%.
+The units are held together by exclusive regions through global placement (flow/regions.tcl). In the middle band, 30 um inside the SRAM halos on both sides (y = 207.90 to 910.98 um), lie from west to east the ring node with the register block and the ring reset synchroniser, lane 0, lane 1, the central block, lane 2 and lane 3, with channels of 30.24 um (63 sites) between them and at the west end. Each region is as wide as its cells with scan flip-flops need at the flow's placement density of 0.60. The ring region is filled to 68%, since at 60% the lanes would end past the east channel, and its registers see little repair. The central block holds u_reduce, u_out and the core reset synchroniser, which drives every core register's reset and so sits in the middle of the strip, and the scheduler takes a strip of six rows along its top, under the handshake pins at the east end of the pose-in window. The lanes take about 1,014 um each, the ring region 183 um and the central block 528 um, so the regions run from x = 48 to 4,967 um. The crossbar and bank logic stay free in the channels and in the rows beside the SRAM pins, where the bank output registers are moved after global placement. The repair and tree buffers that follow add 15 to 20% to a lane's area, which brings a region to about 70%.
 
 A check before global placement (flow/region_check.tcl) stops the flow when a region's cells take over 70% of its rows or the other cells over 60% of the rows outside every region. The placer subtracts every placement blockage of the core from each region's area, so the SRAM keep-outs are held aside during global placement, with no rows under them. After global placement the regions are released and the keep-outs restored, so that the buffers of repair, the clock tree and the ECO stage are legalised beside the cells they serve.
 
 ``pose_in_valid`` and ``pose_in_ready`` stand at the east end of the pose-in pin row, beside the scheduler. Admission stays combinational, since the first update is in cycle 18 after the accepting cycle and a registered valid would make the first iteration 19 cycles.
 
-``scan_en`` reaches over 15,000 enable pins. After the chains are stitched it gets a tree of sg13g2_buf_4 built by location, eight loads a buffer (flow/scan_enable_tree.tcl, 2,211 buffers in four levels).
+``scan_en`` reaches over 15,000 enable pins. Before timing-driven global placement it gets a tree of sg13g2_buf_4 built by location on the places of the first global placement, eight loads a buffer up to one root buffer (flow/scan_enable_tree.tcl, 2,212 buffers in five levels), and the tree's nets are held out of placement's buffering until the chains are stitched, since that buffering re-estimates a net of 15,000 pins after every change.
 
