@@ -16,3 +16,5 @@ trial-placement-12,38be225,detailed placement,-2.498 (func -1.000),-225.1 (func 
 trial-placement-13,3e3fb51,detailed placement,-2.873 (func -1.764),-859.7 (func -523.4),not run,,not routed,,3.110,0.100,trial-placement-12.rst
 second-layout,2522a49 with the flow of b5225ac,clock tree (global route stopped on 9 overflowed edges),-1.316 func after the tree (-0.973 placed),-302.7 func after the tree,0.048 after the tree,9 edges,not routed,1745756 at synthesis,2.918 after the tree,-0.570 after the tree,second-layout.rst
 views-first-layout,4c0a3bb on the first layout's final database,hand-off views and their checks (make do-views),,,,,,,,,views-first-layout.rst
+unit-placement-1,2522a49 with the flow of 3024aed and its fixes (GPL_TIMING_DRIVEN off),global route (0 overflowed edges; detailed routing stopped in its first iterations for the second attempt),-3.080 func after the tree (-9.039 placed),-4591.0 func after the tree (-12286.2 placed),0.042 after the tree (clock stage),0 edges,not routed,1762893 at synthesis,3.071 after the tree (3.290 placed),-1.351 after the tree (-1.133 placed),closure.rst
+unit-placement-2,2522a49 with the flow of 102aa62,clock tree; global route of 1c3a365 without overflow; detailed routing running,-0.978 func after the tree (-0.345 placed),-29.9 func after the tree (-2.6 placed),0.074 func after the tree at the slow corner (0.028 clock stage),19 edges at 102aa62; 0 at 1c3a365,not routed,1762893 at synthesis,1.836 after the tree (1.837 placed),0.335 after the tree (0.621 placed),closure.rst
