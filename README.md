@@ -68,7 +68,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
     make ci
 
-runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 3674dc4 (empty HOME) passed the model, unit, bench, coverage and mutant steps and failed the global-placement check on unconnected scan port buffers and on scan_replace's look-ups of synthesis-named cells; commit c8ba1a8 fixes both, and the check, `signoff run --early`, scripts/check_floorplan and scripts/scan_shift then passed on that run's database. The whole CI has not been run again since.
+runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 1c3a365 with an empty HOME passed every step in 52 minutes, over the 20 minutes aimed at: synthesis 318 s, the floorplan 708 s (most of it in scan_replace's look-ups of synthesis-named cells) and timing-driven global placement 1,183 s take most of it.
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on twelve), runs the whole sign-off on it, and then the project's own checks on the final database.
 
