@@ -153,3 +153,44 @@ Global routing
      - 0
 
 The second attempt's edges lie at the west corner of the north SRAM row beside the central block (x = 2,635 to 2,650 um, y = 842 to 986 um) and along lane 1's east edge and the bank output rows of plate 2 odd (x = 1,915 to 2,189 um), where the partial sums and the broadcast cross into the central block. Timing-driven placement kept its 13,196 buffers (+5.3% area) and packed the lanes, so the horizontal layers carry more than in the first attempt. The flow no longer passes overflow to the detailed router, so the stage stopped. With Metal3 and Metal5 giving back more tracks (0.2 and 0.05, commit 1c3a365) the same placement routed globally without overflow in 9.5 minutes on twelve threads, and detailed routing started from it.
+
+Detailed routing
+----------------
+
+Detailed routing of that global route (twelve threads, started at the stage's own pin access) was still running when this record was written. Its violation count by iteration, from 5_2_route's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 73,554
+     - 14.0
+   * - 1
+     - 24,710
+     - 12.4
+   * - 2
+     - 23,365
+     - 14.0
+   * - 3
+     - 1,242
+     - 8.7
+   * - 4
+     - 396
+     - 3.3
+   * - 5
+     - 244
+     - 2.5
+   * - 6
+     - 174
+     - 4.8
+   * - 7
+     - 138
+     - 3.3
+   * - 8
+     - 116
+     - about 9
+
+The count still fell at every iteration, but slowly after the fifth. Not run on the frozen RTL: the end of detailed routing, antenna repair, fill, the final stage and its GDS, the ECO stage, the hand-off views and the sign-off. The flow's figures above are from placement parasitics. A run of the route stage from the clock stage's database rebuilds this state.

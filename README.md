@@ -2,7 +2,7 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL is frozen at commit 2522a49, after the multiply-add units were changed to hand a carry-save pair to their readers, and its outline is frozen in flow/config.mk. A first layout of the earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The frozen RTL is now synthesised with every cell named under its unit and placed with each unit held in a region of its own (runs/closure.rst). Its placement meets the placed bound in the functional mode (-0.345 ns against -0.376 ns, flow of commit 102aa62), and after the clock tree setup misses by 0.98 ns at the slow corner. Its global route has no overflow since Metal3 and Metal5 give back more tracks (commit 1c3a365). Detailed routing of it had not finished when these figures were written, so the frozen RTL has no GDS and no sign-off run yet. Unless a row names the frozen RTL or a commit of its flow, layout figures are those of the first layout.
+The block is not signed off. The RTL is frozen at commit 2522a49, after the multiply-add units were changed to hand a carry-save pair to their readers, and its outline is frozen in flow/config.mk. A first layout of the earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The frozen RTL is now synthesised with every cell named under its unit and placed with each unit held in a region of its own (runs/closure.rst). Its placement meets the placed bound in the functional mode (-0.345 ns against -0.376 ns, flow of commit 102aa62), and after the clock tree setup misses by 0.98 ns at the slow corner. Its global route has no overflow since Metal3 and Metal5 give back more tracks (commit 1c3a365). Its detailed routing was at 116 violations after eight iterations (from 73,554) when these figures were written, so the frozen RTL has no GDS and no sign-off run yet. Unless a row names the frozen RTL or a commit of its flow, layout figures are those of the first layout.
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
