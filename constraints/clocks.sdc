@@ -19,3 +19,6 @@ group_path -name xbar -from [get_cells *u_bank_*rdata_q*] -to [get_cells *u_lane
 # output register, which takes the port's name in the netlist.
 group_path -name reduce -from [get_cells {*u_lane.part_sum[* *u_lane.part_carry[* *u_lane.final_part[* *u_lane.final_up[*}] \
   -to [get_cells {*u_reduce.tsum_q* *u_reduce.update_* *u_out.pose_out_data*}]
+# The scheduler's engine state, one copy for each lane, into the lanes'
+# control picks. The accepting cycle decides it, so it crosses in one cycle.
+group_path -name broadcast -from [get_cells {u_sched.lane_empty* u_sched.lane_sets*}] -to [get_cells *u_lane*]

@@ -404,7 +404,7 @@ The reply to a ``STATUS`` read carries the values before the clear, while its st
 Configuration sets
 ~~~~~~~~~~~~~~~~~~
 
-All configuration registers (head offsets, arm coefficients, solve coefficients, plate origins, pitch and row scales) exist twice, as set 0 and set 1. One is active and the other idle. A pose is computed entirely with the set that was active in its accepting cycle. Writes always go to the idle set. A commit makes the idle set active for every pose accepted after the core has taken the commit, and the previously active set becomes idle. The commit's reply is sent after that, so every pose accepted after the reply arrives uses the new set.
+All configuration registers (head offsets, arm coefficients, solve coefficients, plate origins, pitch and row scales) exist twice, as set 0 and set 1. One is active and the other idle. A pose is computed entirely with the set that was active in its accepting cycle. Writes always go to the idle set. A commit makes the idle set active for every pose accepted from the second ``clk`` cycle after the core carries out the commit, and the previously active set becomes idle. The commit's reply is sent after that, so every pose accepted after the reply arrives uses the new set. A write to a head's register takes its value three ``clk`` cycles after the core carries it out, before its reply is sent.
 
 While any pose in flight still uses the idle set (``idle_free`` low, for at most ``AGES`` x ``INTERVAL`` = 84 core cycles after a commit, since a pose counts as in flight until the end of its seventh frame), a write to a configuration register is refused and changes nothing. At the specified clock frequencies a request that follows the commit's reply reaches the core more than 100 core cycles later, after every pose of the old set has left, so the refusal is seen only with a slower core clock. A commit is refused while ``core_reset_seen`` is set, so that a set partly cleared by a reset is never made active. The master reads ``STATUS`` after any reset before it loads and commits a set.
 

@@ -12,12 +12,13 @@ module mce_lane
   input  logic [RESIDUE_BITS-1:0]         residue,
   input  logic                            engine_empty,
   input  logic [AGES-1:0]                 set_by_age,
+  input  logic                            commit,
   input  logic                            active_set,
 
   // configuration write port
   input  logic                            cfg_we,
   input  logic                            cfg_set,
-  input  logic [15:0]                     cfg_addr,
+  input  logic [4:0]                      cfg_field,
   input  logic [31:0]                     cfg_data,
 
   // plate geometry of both sets
@@ -70,27 +71,38 @@ module mce_lane
   // in every cycle: the scheduler holds the residue at zero in the cycle
   // after the engine becomes empty, which is when engine_empty is set.
   logic [RESIDUE_BITS-1:0] lane_count;
-  logic [RESIDUE_BITS-1:0] lane_residue;
-  logic [RESIDUE_BITS-1:0] next_residue;
-  logic                    next_wrap;
+  logic                    free_wrap;
+  logic [RESIDUE_BITS-1:0] free_residue;
 
-  assign lane_residue = engine_empty ? '0 : lane_count;
-  assign next_wrap = (lane_residue == RESIDUE_BITS'(INTERVAL - 1));
-  assign next_residue = next_wrap ? '0 : lane_residue + 1'b1;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_count <= '0;
-    end else begin
-      lane_count <= next_residue;
-    end
-  end
+  assign free_wrap = (lane_count == RESIDUE_BITS'(INTERVAL - 1));
+  assign free_residue = free_wrap ? '0 : lane_count + 1'b1;
 
   // The scheduler's residue serves only this assertion.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (lane_residue == residue)
-        else $error("lane %0d frame position %0d differs from the scheduler's %0d", LANE, lane_residue, residue);
+      assert ((engine_empty ? '0 : lane_count) == residue)
+        else $error("lane %0d frame position %0d differs from the scheduler's %0d", LANE, lane_count, residue);
+    end
+  end
+
+  // own copy of the active set
+  // Every unit flips its copy from the register block's commit register at
+  // the same edge, so that no pose sees two sets. The register block's copy
+  // serves only this assertion.
+  logic lane_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_set <= 1'b0;
+    end else if (commit) begin
+      lane_set <= !lane_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (lane_set == active_set)
+        else $error("lane %0d active set %0d differs from the register block's %0d", LANE, lane_set, active_set);
     end
   end
 
@@ -114,6 +126,148 @@ module mce_lane
     return (value + negative) >>> shift;
   endfunction
 
+  function automatic logic [M-1:0] one_hot(input int index);
+    logic [M-1:0] bits;
+    bits = '0;
+    bits[index] = 1'b1;
+    return bits;
+  endfunction
+
+  function automatic logic [M-1:0] load_source(input int code);
+    return (code == 0) ? '0 : one_hot(code - 1);
+  endfunction
+
+  // controls of the next cycle
+  // engine_empty and set_by_age come from the scheduler in the cycle that
+  // accepts a pose. Both control words, for the free-running residue and
+  // for the residue after a held cycle (always 1), are formed from this
+  // lane's own registers, and the two scheduler signals only pick one at
+  // the register inputs. The pick cells are kept through synthesis so that
+  // no decode follows them.
+  localparam logic [RESIDUE_BITS-1:0] HELD_RESIDUE = RESIDUE_BITS'(1);
+
+  typedef struct packed {
+    logic [RESIDUE_BITS-1:0]     residue;
+    logic [STAGES-1:0]           fire;
+    logic [M-1:0][A_SOURCES-1:0] a_select;
+    logic [M-1:0][B_SOURCES-1:0] b_select;
+    logic [M-1:0][C_SOURCES-1:0] c_select;
+    logic [M-1:0]                lk_source_x;
+    logic [M-1:0]                lk_source_y;
+    logic [M-1:0]                df2_top_source;
+    logic [M-1:0]                df2_bottom_source;
+    logic [M-1:0]                df2f_top_source;
+    logic [M-1:0]                df2f_bottom_source;
+    logic [M-1:0]                df2fw_top_source;
+    logic [M-1:0]                df2fw_bottom_source;
+    logic [M-1:0]                nc_source;
+    logic [M-1:0]                nfc_source;
+    logic [M-1:0]                nfw_source;
+    logic [2:0][M-1:0]           part_source;
+    logic [5:0][M-1:0]           part_final_source;
+    logic                        resolve_group;
+    logic                        tree_final;
+  } control_t;
+
+  typedef struct packed {
+    logic         offsets;
+    logic         update;
+    logic         lookup;
+    logic         plate;
+    logic [M-1:0] mac;
+  } sets_t;
+
+  function automatic control_t control_at(input logic [RESIDUE_BITS-1:0] at);
+    control_t control;
+
+    control.residue = at;
+    for (int s = 0; s < STAGES; s++) begin
+      control.fire[s] = STAGE_FIRE[s][at];
+    end
+    for (int m = 0; m < M; m++) begin
+      control.a_select[m] = MAC_A[m][at];
+      control.b_select[m] = MAC_B[m][at];
+      control.c_select[m] = MAC_C[m][at];
+    end
+    control.lk_source_x = one_hot(SRC_LK_0[at]);
+    control.lk_source_y = one_hot(SRC_LK_1[at]);
+    control.df2_top_source = one_hot(SRC_DF2C_0[at]);
+    control.df2_bottom_source = one_hot(SRC_DF2C_1[at]);
+    control.df2f_top_source = one_hot(SRC_DF2FC_0[at]);
+    control.df2f_bottom_source = one_hot(SRC_DF2FC_1[at]);
+    control.df2fw_top_source = one_hot(SRC_DF2FW_0[at]);
+    control.df2fw_bottom_source = one_hot(SRC_DF2FW_1[at]);
+    control.nc_source = one_hot(SRC_NC_0[at]);
+    control.nfc_source = one_hot(SRC_NFC_0[at]);
+    control.nfw_source = one_hot(SRC_NFW_0[at]);
+    control.part_source[0] = load_source(LOAD_PART0[at]);
+    control.part_source[1] = load_source(LOAD_PART1[at]);
+    control.part_source[2] = load_source(LOAD_PART2[at]);
+    control.part_final_source[0] = load_source(LOAD_PARTF0[at]);
+    control.part_final_source[1] = load_source(LOAD_PARTF1[at]);
+    control.part_final_source[2] = load_source(LOAD_PARTF2[at]);
+    control.part_final_source[3] = load_source(LOAD_PARTF3[at]);
+    control.part_final_source[4] = load_source(LOAD_PARTF4[at]);
+    control.part_final_source[5] = load_source(LOAD_PARTF5[at]);
+    control.resolve_group = STAGE_FIRE[ST_RF6B][at];
+    control.tree_final = STAGE_FIRE[ST_TR6A][at] || STAGE_FIRE[ST_TR6B][at];
+    return control;
+  endfunction
+
+  // A pose accepted in this cycle is broadcast from the input register in
+  // the next, and its set is the active one.
+  function automatic sets_t sets_at(input logic [RESIDUE_BITS-1:0] at, input logic wrap, input logic [AGES-1:0] sets,
+                                    input logic active);
+    sets_t by_stage;
+
+    by_stage.update = set_of(STAGE_AGE[ST_BUPD][at], wrap, sets);
+    by_stage.offsets = STAGE_FIRE[ST_BIN][at] ? active : by_stage.update;
+    by_stage.lookup = set_of(STAGE_AGE[ST_LK][at], wrap, sets);
+    by_stage.plate = set_of(STAGE_AGE[ST_PS][at], wrap, sets);
+    for (int m = 0; m < M; m++) begin
+      by_stage.mac[m] = set_of(MAC_AGE[m][at], wrap, sets);
+    end
+    return by_stage;
+  endfunction
+
+  control_t free_control;
+  control_t held_control;
+  control_t next_control;
+  sets_t    free_sets;
+  sets_t    held_sets;
+  sets_t    next_sets;
+
+  assign free_control = control_at(free_residue);
+  assign held_control = control_at(HELD_RESIDUE);
+  assign free_sets = sets_at(free_residue, free_wrap, set_by_age, lane_set);
+  assign held_sets = sets_at(HELD_RESIDUE, 1'b0, set_by_age, lane_set);
+
+  mce_pick #(
+    .WIDTH($bits(control_t))
+  ) u_control_pick (
+    .select(engine_empty),
+    .one(held_control),
+    .zero(free_control),
+    .value(next_control)
+  );
+
+  mce_pick #(
+    .WIDTH($bits(sets_t))
+  ) u_set_pick (
+    .select(engine_empty),
+    .one(held_sets),
+    .zero(free_sets),
+    .value(next_sets)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_count <= '0;
+    end else begin
+      lane_count <= next_control.residue;
+    end
+  end
+
   // stage fire and set registers
   logic [STAGES-1:0] fire;
   logic              bcast_set;
@@ -125,11 +279,39 @@ module mce_lane
       bcast_set <= 1'b0;
       lookup_set <= 1'b0;
     end else begin
-      for (int s = 0; s < STAGES; s++) begin
-        fire[s] <= STAGE_FIRE[s][next_residue];
-      end
-      bcast_set <= set_of(STAGE_AGE[ST_BUPD][next_residue], next_wrap, set_by_age);
-      lookup_set <= set_of(STAGE_AGE[ST_LK][next_residue], next_wrap, set_by_age);
+      fire <= next_control.fire;
+      bcast_set <= next_sets.update;
+      lookup_set <= next_sets.lookup;
+    end
+  end
+
+  // configuration write, registered at the lane's edge
+  // The register block sends each lane its own strobe. The field enables
+  // are decoded from these registers in the next cycle, so no write from
+  // the west end reaches a clock gate's enable in one cycle.
+  logic        write_strobe;
+  logic        write_set;
+  logic [4:0]  write_field;
+  logic [31:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_strobe <= 1'b0;
+    end else begin
+      write_strobe <= cfg_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_set <= cfg_set;
+    write_field <= cfg_field;
+    write_data <= cfg_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && write_strobe) begin
+      assert (write_set != lane_set)
+        else $error("lane %0d configuration written in the active set", LANE);
     end
   end
 
@@ -142,69 +324,69 @@ module mce_lane
   logic [1:0][5:0][15:0] cfg_solve6_c;
   logic [1:0][5:0][15:0] cfg_solve6_w;
 
-  logic       lane_hit;
-  logic [4:0] field;
-
-  assign lane_hit = cfg_we && (cfg_addr[15:7] == 9'h020) && (cfg_addr[6:5] == 2'(LANE));
-  assign field = cfg_addr[4:0];
-
   for (genvar s = 0; s < 2; s++) begin : g_set
     logic set_hit;
 
-    assign set_hit = lane_hit && (cfg_set == 1'(s));
+    assign set_hit = write_strobe && (write_set == 1'(s));
 
     mce_cfg_field #(.WIDTH(32)) u_ox (
       .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
-      .write(set_hit && field == 5'd0), .data(cfg_data[31:0]), .value(cfg_ox[s])
+      .write(set_hit && write_field == 5'd0), .data(write_data[31:0]), .value(cfg_ox[s])
     );
 
     mce_cfg_field #(.WIDTH(32)) u_oy (
       .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
-      .write(set_hit && field == 5'd1), .data(cfg_data[31:0]), .value(cfg_oy[s])
+      .write(set_hit && write_field == 5'd1), .data(write_data[31:0]), .value(cfg_oy[s])
     );
 
     mce_cfg_field #(.WIDTH(16)) u_ax (
       .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
-      .write(set_hit && field == 5'd2), .data(cfg_data[15:0]), .value(cfg_ax[s])
+      .write(set_hit && write_field == 5'd2), .data(write_data[15:0]), .value(cfg_ax[s])
     );
 
     mce_cfg_field #(.WIDTH(16)) u_ay (
       .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
-      .write(set_hit && field == 5'd3), .data(cfg_data[15:0]), .value(cfg_ay[s])
+      .write(set_hit && write_field == 5'd3), .data(write_data[15:0]), .value(cfg_ay[s])
     );
 
     for (genvar i = 0; i < 3; i++) begin : g_solve3
       mce_cfg_field #(.WIDTH(16)) u_coefficient (
         .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
-        .write(set_hit && field == 5'(4 + i)), .data(cfg_data[15:0]), .value(cfg_solve3[s][i])
+        .write(set_hit && write_field == 5'(4 + i)), .data(write_data[15:0]), .value(cfg_solve3[s][i])
       );
     end
 
     for (genvar i = 0; i < 6; i++) begin : g_solve6
       mce_cfg_field #(.WIDTH(16)) u_coefficient_c (
         .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
-        .write(set_hit && field == 5'(8 + i)), .data(cfg_data[15:0]), .value(cfg_solve6_c[s][i])
+        .write(set_hit && write_field == 5'(8 + i)), .data(write_data[15:0]), .value(cfg_solve6_c[s][i])
       );
 
       mce_cfg_field #(.WIDTH(16)) u_coefficient_w (
         .clk(clk), .rst_n(rst_n), .test_enable(test_enable),
-        .write(set_hit && field == 5'(16 + i)), .data(cfg_data[15:0]), .value(cfg_solve6_w[s][i])
+        .write(set_hit && write_field == 5'(16 + i)), .data(write_data[15:0]), .value(cfg_solve6_w[s][i])
       );
     end
   end
 
   // head offsets of the next broadcast, selected a cycle ahead
-  // A pose accepted in this cycle is broadcast from the input register in
-  // the next, and its set is the active one.
   logic [31:0] bcast_ox;
   logic [31:0] bcast_oy;
+  logic [31:0] next_ox;
+  logic [31:0] next_oy;
+
+  mce_pick #(
+    .WIDTH(64)
+  ) u_offset_pick (
+    .select(next_sets.offsets),
+    .one({cfg_ox[1], cfg_oy[1]}),
+    .zero({cfg_ox[0], cfg_oy[0]}),
+    .value({next_ox, next_oy})
+  );
 
   always_ff @(posedge clk) begin
-    logic set;
-
-    set = STAGE_FIRE[ST_BIN][next_residue] ? active_set : set_of(STAGE_AGE[ST_BUPD][next_residue], next_wrap, set_by_age);
-    bcast_ox <= cfg_ox[set];
-    bcast_oy <= cfg_oy[set];
+    bcast_ox <= next_ox;
+    bcast_oy <= next_oy;
   end
 
   always_ff @(posedge clk) begin
@@ -287,33 +469,69 @@ module mce_lane
   // consumers into one flop with a long net.
   (* keep *)
   always_ff @(posedge clk) begin
-    for (int m = 0; m < M; m++) begin
-      a_select[m] <= MAC_A[m][next_residue];
-      b_select[m] <= MAC_B[m][next_residue];
-      c_select[m] <= MAC_C[m][next_residue];
+    a_select <= next_control.a_select;
+    b_select <= next_control.b_select;
+    c_select <= next_control.c_select;
+  end
+
+  // coefficients of the next multiplies
+  // Each set's value is formed for both residues and picked as the
+  // controls are, then the set picks one.
+  logic [1:0][COEFFICIENTS-1:0][15:0] coefficient_table;
+  logic [1:0][M-1:0][15:0]            free_coefficient;
+  logic [1:0][M-1:0][15:0]            held_coefficient;
+  logic [1:0][M-1:0][15:0]            set_coefficient;
+  logic [M-1:0][15:0]                 next_coefficient;
+
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      coefficient_table[set][K_AX] = cfg_ax[set];
+      coefficient_table[set][K_AY] = cfg_ay[set];
+      for (int i = 0; i < 3; i++) begin
+        coefficient_table[set][K_S3_0 + i] = cfg_solve3[set][i];
+      end
+      for (int i = 0; i < 6; i++) begin
+        coefficient_table[set][K_SC_0 + i] = cfg_solve6_c[set][i];
+        coefficient_table[set][K_SW_0 + i] = cfg_solve6_w[set][i];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < M; m++) begin
-      logic                     set;
-      logic [COEFFICIENTS-1:0]  pick;
-      logic [15:0]              value;
-
-      set = set_of(MAC_AGE[m][next_residue], next_wrap, set_by_age);
-      pick = MAC_K[m][next_residue];
-      value = '0;
-      if (pick[K_AX]) value = value | cfg_ax[set];
-      if (pick[K_AY]) value = value | cfg_ay[set];
-      for (int i = 0; i < 3; i++) begin
-        if (pick[K_S3_0 + i]) value = value | cfg_solve3[set][i];
+  always_comb begin
+    for (int set = 0; set < 2; set++) begin
+      for (int m = 0; m < M; m++) begin
+        free_coefficient[set][m] = '0;
+        held_coefficient[set][m] = '0;
+        for (int k = 0; k < COEFFICIENTS; k++) begin
+          if (MAC_K[m][free_residue][k]) free_coefficient[set][m] = free_coefficient[set][m] | coefficient_table[set][k];
+          if (MAC_K[m][HELD_RESIDUE][k]) held_coefficient[set][m] = held_coefficient[set][m] | coefficient_table[set][k];
+        end
       end
-      for (int i = 0; i < 6; i++) begin
-        if (pick[K_SC_0 + i]) value = value | cfg_solve6_c[set][i];
-        if (pick[K_SW_0 + i]) value = value | cfg_solve6_w[set][i];
-      end
-      coefficient[m] <= value;
     end
+  end
+
+  mce_pick #(
+    .WIDTH(2 * M * 16)
+  ) u_coefficient_pick (
+    .select(engine_empty),
+    .one(held_coefficient),
+    .zero(free_coefficient),
+    .value(set_coefficient)
+  );
+
+  for (genvar m = 0; m < M; m++) begin : g_coefficient
+    mce_pick #(
+      .WIDTH(16)
+    ) u_set_pick (
+      .select(next_sets.mac[m]),
+      .one(set_coefficient[1][m]),
+      .zero(set_coefficient[0][m]),
+      .value(next_coefficient[m])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    coefficient <= next_coefficient;
   end
 
   // lookup point, as offsets from the four plates' node (0, 0)
@@ -321,13 +539,6 @@ module mce_lane
   logic signed [3:0][OFFSET_WIDTH-1:0] offset_y;
   logic [M-1:0]                  lk_source_x;
   logic [M-1:0]                  lk_source_y;
-
-  function automatic logic [M-1:0] one_hot(input int index);
-    logic [M-1:0] bits;
-    bits = '0;
-    bits[index] = 1'b1;
-    return bits;
-  endfunction
 
   function automatic logic [MAC_WIDTH-1:0] pick_product(input logic [M-1:0] select, input logic [M-1:0][MAC_WIDTH-1:0] values);
     logic [MAC_WIDTH-1:0] result;
@@ -340,8 +551,8 @@ module mce_lane
 
   (* keep *)
   always_ff @(posedge clk) begin
-    lk_source_x <= one_hot(SRC_LK_0[next_residue]);
-    lk_source_y <= one_hot(SRC_LK_1[next_residue]);
+    lk_source_x <= next_control.lk_source_x;
+    lk_source_y <= next_control.lk_source_y;
   end
 
   // rotation term from the transform's pair
@@ -473,16 +684,29 @@ module mce_lane
   logic [OFFSET_WIDTH-1:0] above_y;
 
   // masks of the next plate select, taken a cycle ahead
-  always_ff @(posedge clk) begin
-    logic set;
+  logic [4:0]              next_shift;
+  logic [OFFSET_WIDTH-1:0] next_half;
+  logic [OFFSET_WIDTH-1:0] next_below_half;
+  logic [OFFSET_WIDTH-1:0] next_from_shift;
+  logic [OFFSET_WIDTH-1:0] next_above_x;
+  logic [OFFSET_WIDTH-1:0] next_above_y;
 
-    set = set_of(STAGE_AGE[ST_PS][next_residue], next_wrap, set_by_age);
-    cell_shift <= set_shift[set];
-    half_bit <= set_half[set];
-    below_half <= set_below_half[set];
-    from_shift <= set_from_shift[set];
-    above_x <= set_above_x[set];
-    above_y <= set_above_y[set];
+  mce_pick #(
+    .WIDTH(5 + 5 * OFFSET_WIDTH)
+  ) u_mask_pick (
+    .select(next_sets.plate),
+    .one({set_shift[1], set_half[1], set_below_half[1], set_from_shift[1], set_above_x[1], set_above_y[1]}),
+    .zero({set_shift[0], set_half[0], set_below_half[0], set_from_shift[0], set_above_x[0], set_above_y[0]}),
+    .value({next_shift, next_half, next_below_half, next_from_shift, next_above_x, next_above_y})
+  );
+
+  always_ff @(posedge clk) begin
+    cell_shift <= next_shift;
+    half_bit <= next_half;
+    below_half <= next_below_half;
+    from_shift <= next_from_shift;
+    above_x <= next_above_x;
+    above_y <= next_above_y;
   end
 
   // rounded offset's field and whether the offset is within it
@@ -761,15 +985,15 @@ module mce_lane
 
   (* keep *)
   always_ff @(posedge clk) begin
-    df2_top_source <= one_hot(SRC_DF2C_0[next_residue]);
-    df2_bottom_source <= one_hot(SRC_DF2C_1[next_residue]);
-    df2f_top_source <= one_hot(SRC_DF2FC_0[next_residue]);
-    df2f_bottom_source <= one_hot(SRC_DF2FC_1[next_residue]);
-    df2fw_top_source <= one_hot(SRC_DF2FW_0[next_residue]);
-    df2fw_bottom_source <= one_hot(SRC_DF2FW_1[next_residue]);
-    nc_source <= one_hot(SRC_NC_0[next_residue]);
-    nfc_source <= one_hot(SRC_NFC_0[next_residue]);
-    nfw_source <= one_hot(SRC_NFW_0[next_residue]);
+    df2_top_source <= next_control.df2_top_source;
+    df2_bottom_source <= next_control.df2_bottom_source;
+    df2f_top_source <= next_control.df2f_top_source;
+    df2f_bottom_source <= next_control.df2f_bottom_source;
+    df2fw_top_source <= next_control.df2fw_top_source;
+    df2fw_bottom_source <= next_control.df2fw_bottom_source;
+    nc_source <= next_control.nc_source;
+    nfc_source <= next_control.nfc_source;
+    nfw_source <= next_control.nfw_source;
   end
 
   // row values resolved to their width and rounded by their sign
@@ -1055,25 +1279,14 @@ module mce_lane
   logic [2:0]        part_load;
   logic [5:0]        part_final_load;
 
-  function automatic logic [M-1:0] load_source(input int code);
-    return (code == 0) ? '0 : one_hot(code - 1);
-  endfunction
-
   (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       part_source <= '0;
       part_final_source <= '0;
     end else begin
-      part_source[0] <= load_source(LOAD_PART0[next_residue]);
-      part_source[1] <= load_source(LOAD_PART1[next_residue]);
-      part_source[2] <= load_source(LOAD_PART2[next_residue]);
-      part_final_source[0] <= load_source(LOAD_PARTF0[next_residue]);
-      part_final_source[1] <= load_source(LOAD_PARTF1[next_residue]);
-      part_final_source[2] <= load_source(LOAD_PARTF2[next_residue]);
-      part_final_source[3] <= load_source(LOAD_PARTF3[next_residue]);
-      part_final_source[4] <= load_source(LOAD_PARTF4[next_residue]);
-      part_final_source[5] <= load_source(LOAD_PARTF5[next_residue]);
+      part_source <= next_control.part_source;
+      part_final_source <= next_control.part_final_source;
     end
   end
 
@@ -1125,7 +1338,7 @@ module mce_lane
 
   (* keep *)
   always_ff @(posedge clk) begin
-    resolve_group <= STAGE_FIRE[ST_RF6B][next_residue];
+    resolve_group <= next_control.resolve_group;
   end
 
   logic resolve_clk;
@@ -1165,7 +1378,7 @@ module mce_lane
     if (!rst_n) begin
       tree_final <= 1'b0;
     end else begin
-      tree_final <= STAGE_FIRE[ST_TR6A][next_residue] || STAGE_FIRE[ST_TR6B][next_residue];
+      tree_final <= next_control.tree_final;
     end
   end
 

@@ -12,15 +12,16 @@ module mce_regs #(
   output logic [2:0]            rsp_status,
   output logic [63:0]           rsp_rdata,
   input  logic                  idle_busy,
+  output logic                  commit,
   output logic                  active_set,
   output logic [1:0][3:0][31:0] plate_x0,
   output logic [1:0][3:0][31:0] plate_y0,
   output logic [1:0][4:0]       pitch,
   output logic [1:0][2:0][4:0]  scale3,
   output logic [1:0][5:0][4:0]  scale6,
-  output logic                  cfg_we,
+  output logic [3:0]            cfg_we,
   output logic                  cfg_set,
-  output logic [15:0]           cfg_addr,
+  output logic [4:0]            cfg_field,
   output logic [31:0]           cfg_data,
   input  logic                  off_plate_event,
   input  logic                  third_head_event,
@@ -47,6 +48,8 @@ module mce_regs #(
   typedef enum logic [2:0] {
     IDLE,
     EXECUTE,
+    SETTLE,
+    ANSWER,
     MAP_WAIT,
     MAP_READ,
     RELEASE
@@ -162,9 +165,14 @@ module mce_regs #(
   end
 
   // handshake and sequencing
+  // A request outside the map is answered in EXECUTE but acknowledged two
+  // cycles later, when a lane field written by it has taken its value and a
+  // commit has reached every unit's copy of the active set.
+  logic answer;
   logic respond;
 
-  assign respond = (executing && !map_start) || (state == MAP_WAIT && map_grant && map_we) || (state == MAP_READ && map_rvalid);
+  assign answer = (executing && !map_start) || (state == MAP_WAIT && map_grant && map_we) || (state == MAP_READ && map_rvalid);
+  assign respond = (state == ANSWER) || (state == MAP_WAIT && map_grant && map_we) || (state == MAP_READ && map_rvalid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -183,8 +191,14 @@ module mce_regs #(
             state <= MAP_WAIT;
             map_req <= 1'b1;
           end else begin
-            state <= RELEASE;
+            state <= SETTLE;
           end
+        end
+        SETTLE: begin
+          state <= ANSWER;
+        end
+        ANSWER: begin
+          state <= RELEASE;
         end
         MAP_WAIT: begin
           if (map_grant) begin
@@ -213,7 +227,7 @@ module mce_regs #(
 
   // response, no reset
   always_ff @(posedge clk) begin
-    if (respond) begin
+    if (answer) begin
       rsp_status <= answer_status;
       rsp_rdata <= answer_data;
     end
@@ -225,15 +239,18 @@ module mce_regs #(
   assign map_wdata = request_data;
 
   // lane configuration port
+  // Each lane gets its own strobe, decoded here, with the field number.
   assign cfg_set = !active_set;
-  assign cfg_addr = request_addr;
+  assign cfg_field = lane_offset;
   assign cfg_data = request_data[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_we <= 1'b0;
+      cfg_we <= '0;
     end else begin
-      cfg_we <= config_write && lane_space;
+      for (int lane = 0; lane < 4; lane++) begin
+        cfg_we[lane] <= config_write && lane_space && request_addr[6:5] == 2'(lane);
+      end
     end
   end
 
@@ -246,15 +263,21 @@ module mce_regs #(
       !$stable({plate_x0[set], plate_y0[set], pitch[set], scale3[set], scale6[set]}) |-> $past(active_set) != 1'(set) && !$past(idle_busy))
       else $error("configuration of set %0d changed while in use", set);
   end
-  assert property (@(posedge clk) disable iff (!rst_n) config_write |=> $stable(active_set))
+  assert property (@(posedge clk) disable iff (!rst_n) config_write |=> !commit)
     else $error("commit in the cycle after a configuration write");
 
-  // active set
+  // commit, registered once
+  // Every unit flips its own copy of the active set from this register at
+  // the same edge, so that no pose sees two sets.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      commit <= 1'b0;
       active_set <= 1'b0;
-    end else if (executing && request_cmd == COMMAND_COMMIT) begin
-      active_set <= !active_set;
+    end else begin
+      commit <= executing && request_cmd == COMMAND_COMMIT;
+      if (commit) begin
+        active_set <= !active_set;
+      end
     end
   end
 

@@ -9,14 +9,14 @@ module mce_sched
   input  logic                    pose_in_valid,
   output logic                    pose_in_ready,
   output logic                    accept,
+  input  logic                    commit,
   input  logic                    active_set,
   output logic                    idle_busy,
 
   // frame position and the poses in flight by age
   output logic [RESIDUE_BITS-1:0] residue,
-  output logic                    engine_empty,
-  output logic [AGES-1:0]         set_by_age,
-  output logic [AGES-1:0][2:0]    slot_by_age,
+  output logic [3:0]              lane_empty,
+  output logic [3:0][AGES-1:0]    lane_sets,
 
   // stages that serve a pose in this cycle
   output logic                    slot1,
@@ -45,10 +45,31 @@ module mce_sched
   output logic                    map_grant
 );
 
+  // own copy of the active set
+  // The register block's copy serves only the assertion.
+  logic sched_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sched_set <= 1'b0;
+    end else if (commit) begin
+      sched_set <= !sched_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (sched_set == active_set)
+        else $error("scheduler active set %0d differs from the register block's %0d", sched_set, active_set);
+    end
+  end
+
   localparam logic [2:0] SLOTS = 3'(AGES);
 
   // poses in flight by age
   logic [AGES-1:0] valid_by_age;
+  logic [AGES-1:0] set_by_age;
+  logic [AGES-1:0][2:0] slot_by_age;
   logic [2:0]      next_slot;
   logic [3:0]      in_flight;
   logic            ready;
@@ -72,7 +93,6 @@ module mce_sched
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       residue <= '0;
-      engine_empty <= 1'b1;
       in_flight <= '0;
       ready <= 1'b0;
       next_slot <= '0;
@@ -81,7 +101,6 @@ module mce_sched
       slot_by_age <= '0;
     end else begin
       residue <= next_residue;
-      engine_empty <= (next_in_flight == 4'd0);
       in_flight <= next_in_flight;
       ready <= (next_residue == '0) && !mem_stop;
       if (accept) begin
@@ -96,8 +115,37 @@ module mce_sched
       end
       if (accept) begin
         valid_by_age[0] <= 1'b1;
-        set_by_age[0] <= active_set;
+        set_by_age[0] <= sched_set;
         slot_by_age[0] <= next_slot;
+      end
+    end
+  end
+
+  // engine state for each lane
+  // The accepting cycle decides both from pose_in_valid, so they cannot be
+  // taken a cycle ahead. Each lane gets registers of its own, so that a
+  // crossing net drives one lane's control picks only.
+  for (genvar h = 0; h < 4; h++) begin : g_lane_state
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_empty[h] <= 1'b1;
+        lane_sets[h] <= '0;
+      end else begin
+        lane_empty[h] <= (next_in_flight == 4'd0);
+        if (next_in_flight != 4'd0 && wrap) begin
+          lane_sets[h] <= {lane_sets[h][AGES-2:0], 1'b0};
+        end
+        if (accept) begin
+          lane_sets[h][0] <= sched_set;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (lane_empty[h] == (in_flight == 4'd0) && lane_sets[h] == set_by_age)
+          else $error("engine state of lane %0d differs from the scheduler's", h);
       end
     end
   end
@@ -108,7 +156,7 @@ module mce_sched
   always_comb begin
     idle_busy = 1'b0;
     for (int a = 0; a < AGES; a++) begin
-      if (valid_by_age[a] && set_by_age[a] != active_set) begin
+      if (valid_by_age[a] && set_by_age[a] != sched_set) begin
         idle_busy = 1'b1;
       end
     end
@@ -139,7 +187,7 @@ module mce_sched
     next_slot_by_age = slot_by_age;
     if (accept) begin
       next_valid[0] = 1'b1;
-      next_set[0] = active_set;
+      next_set[0] = sched_set;
       next_slot_by_age[0] = next_slot;
     end
   end
@@ -343,6 +391,18 @@ module mce_sched
   end
 
   // map access in a cycle whose bank slot no pose can take
-  assign map_grant = map_req && MAP_SLOT[residue] && !mem_stop;
+  // The request from the register block is registered here first, and
+  // cleared by its grant, since the register block drops it a cycle later.
+  logic map_request;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_request <= 1'b0;
+    end else begin
+      map_request <= map_req && !map_grant;
+    end
+  end
+
+  assign map_grant = map_request && MAP_SLOT[residue] && !mem_stop;
 
 endmodule

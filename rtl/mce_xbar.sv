@@ -26,14 +26,28 @@ module mce_xbar (
   output logic [3:0][63:0]     bank_odd
 );
 
+  // map access, registered at the crossbar's edge
+  // The register block holds these for the whole request, and the
+  // scheduler grants a cycle after its own request register, so the
+  // registered copies are settled at the grant.
+  logic        map_write;
+  logic [10:0] map_address;
+  logic [63:0] map_data;
+
+  always_ff @(posedge clk) begin
+    map_write <= map_we;
+    map_address <= map_addr;
+    map_data <= map_wdata;
+  end
+
   // map word placement: plate, row parity selects the bank
   logic [1:0] map_plate;
   logic       map_odd;
   logic [7:0] map_word;
 
-  assign map_plate = map_addr[10:9];
-  assign map_odd = map_addr[5];
-  assign map_word = {map_addr[8:6], map_addr[4:0]};
+  assign map_plate = map_address[10:9];
+  assign map_odd = map_address[5];
+  assign map_word = {map_address[8:6], map_address[4:0]};
 
   for (genvar p = 0; p < 4; p++) begin : g_plate
     // lanes served in this slot: the lowest lane on the plate, then the next
@@ -83,9 +97,9 @@ module mce_xbar (
       .mem_stop(mem_stop),
       .load(slot1 || slot2 || map_grant),
       .access(map_grant ? map_even_hit : lookup_access),
-      .write(map_grant && map_we),
+      .write(map_grant && map_write),
       .address(map_grant ? map_word : even_word),
-      .write_data(map_wdata),
+      .write_data(map_data),
       .rdata_q(bank_even[p])
     );
 
@@ -96,9 +110,9 @@ module mce_xbar (
       .mem_stop(mem_stop),
       .load(slot1 || slot2 || map_grant),
       .access(map_grant ? map_odd_hit : lookup_access),
-      .write(map_grant && map_we),
+      .write(map_grant && map_write),
       .address(map_grant ? map_word : odd_word),
-      .write_data(map_wdata),
+      .write_data(map_data),
       .rdata_q(bank_odd[p])
     );
   end
@@ -110,7 +124,7 @@ module mce_xbar (
     if (!rst_n) begin
       read_delay <= '0;
     end else begin
-      read_delay <= {read_delay[1:0], map_grant && !map_we};
+      read_delay <= {read_delay[1:0], map_grant && !map_write};
     end
   end
 

@@ -77,15 +77,16 @@ module ordesa_mce
   );
 
   logic                  idle_busy;
+  logic                  commit;
   logic                  active_set;
   logic [1:0][3:0][31:0] plate_x0;
   logic [1:0][3:0][31:0] plate_y0;
   logic [1:0][4:0]       pitch;
   logic [1:0][2:0][4:0]  scale3;
   logic [1:0][5:0][4:0]  scale6;
-  logic                  cfg_we;
+  logic [3:0]            cfg_we;
   logic                  cfg_set;
-  logic [15:0]           cfg_addr;
+  logic [4:0]            cfg_field;
   logic [31:0]           cfg_data;
   logic                  off_plate_event;
   logic                  third_head_event;
@@ -111,6 +112,7 @@ module ordesa_mce
     .rsp_status(rsp_status),
     .rsp_rdata(rsp_rdata),
     .idle_busy(idle_busy),
+    .commit(commit),
     .active_set(active_set),
     .plate_x0(plate_x0),
     .plate_y0(plate_y0),
@@ -119,7 +121,7 @@ module ordesa_mce
     .scale6(scale6),
     .cfg_we(cfg_we),
     .cfg_set(cfg_set),
-    .cfg_addr(cfg_addr),
+    .cfg_field(cfg_field),
     .cfg_data(cfg_data),
     .off_plate_event(off_plate_event),
     .third_head_event(third_head_event),
@@ -133,17 +135,18 @@ module ordesa_mce
   );
 
   // lane configuration changes only in a set that no pose uses
-  assert property (@(posedge clk) disable iff (!core_rst_n) cfg_we |-> cfg_set != active_set && !idle_busy)
+  assert property (@(posedge clk) disable iff (!core_rst_n) |cfg_we |-> cfg_set != active_set && !idle_busy)
     else $error("lane configuration written in a set in use");
-  assert property (@(posedge clk) disable iff (!core_rst_n) cfg_we |=> $stable(active_set))
+  assert property (@(posedge clk) disable iff (!core_rst_n) |cfg_we |=> !commit)
     else $error("commit in the cycle after a lane configuration write");
+  assert property (@(posedge clk) disable iff (!core_rst_n) $onehot0(cfg_we))
+    else $error("configuration written in two lanes at once");
 
   // sample scheduler
   logic                    accept;
   logic [RESIDUE_BITS-1:0] residue;
-  logic                    engine_empty;
-  logic [AGES-1:0]         set_by_age;
-  logic [AGES-1:0][2:0]    slot_by_age;
+  logic [3:0]              lane_empty;
+  logic [3:0][AGES-1:0]    lane_sets;
   logic                    slot1;
   logic                    slot2;
   logic                    lookup_valid;
@@ -168,12 +171,12 @@ module ordesa_mce
     .pose_in_valid(pose_in_valid),
     .pose_in_ready(pose_in_ready),
     .accept(accept),
+    .commit(commit),
     .active_set(active_set),
     .idle_busy(idle_busy),
     .residue(residue),
-    .engine_empty(engine_empty),
-    .set_by_age(set_by_age),
-    .slot_by_age(slot_by_age),
+    .lane_empty(lane_empty),
+    .lane_sets(lane_sets),
     .slot1(slot1),
     .slot2(slot2),
     .lookup_valid(lookup_valid),
@@ -250,12 +253,13 @@ module ordesa_mce
       .rst_n(core_rst_n),
       .test_enable(scan_en),
       .residue(residue),
-      .engine_empty(engine_empty),
-      .set_by_age(set_by_age),
+      .engine_empty(lane_empty[h]),
+      .set_by_age(lane_sets[h]),
+      .commit(commit),
       .active_set(active_set),
-      .cfg_we(cfg_we),
+      .cfg_we(cfg_we[h]),
       .cfg_set(cfg_set),
-      .cfg_addr(cfg_addr),
+      .cfg_field(cfg_field),
       .cfg_data(cfg_data),
       .plate_x0(plate_x0),
       .plate_y0(plate_y0),

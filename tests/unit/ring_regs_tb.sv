@@ -47,15 +47,16 @@ module ring_regs_tb;
   logic [2:0] rsp_status;
   logic [63:0] rsp_rdata;
   logic idle_busy = 1'b0;
+  logic commit;
   logic active_set;
   logic [1:0][3:0][31:0] plate_x0;
   logic [1:0][3:0][31:0] plate_y0;
   logic [1:0][4:0] pitch;
   logic [1:0][2:0][4:0] scale3;
   logic [1:0][5:0][4:0] scale6;
-  logic cfg_we;
+  logic [3:0] cfg_we;
   logic cfg_set;
-  logic [15:0] cfg_addr;
+  logic [4:0] cfg_field;
   logic [31:0] cfg_data;
   logic off_plate_event = 1'b0;
   logic third_head_event = 1'b0;
@@ -123,6 +124,7 @@ module ring_regs_tb;
     .rsp_status(rsp_status),
     .rsp_rdata(rsp_rdata),
     .idle_busy(idle_busy),
+    .commit(commit),
     .active_set(active_set),
     .plate_x0(plate_x0),
     .plate_y0(plate_y0),
@@ -131,7 +133,7 @@ module ring_regs_tb;
     .scale6(scale6),
     .cfg_we(cfg_we),
     .cfg_set(cfg_set),
-    .cfg_addr(cfg_addr),
+    .cfg_field(cfg_field),
     .cfg_data(cfg_data),
     .off_plate_event(off_plate_event),
     .third_head_event(third_head_event),
@@ -192,17 +194,21 @@ module ring_regs_tb;
   end
 
   // lane write log
+  // The strobe names the lane, so the address is rebuilt from it and the
+  // field number.
   int lane_writes = 0;
   logic last_cfg_set;
   logic [15:0] last_cfg_addr;
   logic [31:0] last_cfg_data;
 
   always @(posedge clk) begin
-    if (cfg_we) begin
-      lane_writes++;
-      last_cfg_set = cfg_set;
-      last_cfg_addr = cfg_addr;
-      last_cfg_data = cfg_data;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (cfg_we[lane]) begin
+        lane_writes++;
+        last_cfg_set = cfg_set;
+        last_cfg_addr = 16'h1000 + 16'(32 * lane) + 16'(cfg_field);
+        last_cfg_data = cfg_data;
+      end
     end
   end
 
