@@ -8,7 +8,6 @@
     "rtl/mce_core_reset.sv",
     "rtl/mce_clock_gate.sv",
     "rtl/mce_cfg_field.sv",
-    "rtl/mce_pick.sv",
     "rtl/mce_sram.sv",
     "rtl/mce_bank.sv",
     "rtl/mce_xbar.sv",

@@ -615,7 +615,7 @@ The register block sits at the west end beside the ring pins, up to 4.4 mm from 
 
 A pose accepted in cycle E + 2 or later uses the new set, and a pose accepted in cycle E + 1 or earlier the old one. The strobe and commit registers are reset by the core reset, so a reset never makes a write; the field, data and set registers have no reset. Plate origins, pitch and row scales are held in the register block and written at edge E + 1. Their values reach the lanes and the reduction tree with two cycles (constraints/config.sdc), which the assertions in ``mce_regs`` and ``ordesa_mce`` justify: a set changes only while no pose uses it, and a pose takes it only after a commit, which is a ring request of its own and cannot follow a write within four cycles. Every copy of the active set is asserted equal to the register block's in every cycle.
 
-The scheduler decides ``engine_empty`` and the poses' sets by age (``set_by_age``) in the cycle that accepts a pose, from ``pose_in_valid``, so these cannot be taken a cycle ahead. The scheduler keeps a copy of both for each lane, and each lane forms its control words (stage enables, operand and source selects, coefficients, head offsets and plate-select masks) for the free-running residue and for the residue after a held cycle (always 1) from its own registers. The scheduler's two signals only pick one of the words at the register inputs, through pick cells that synthesis keeps (``mce_pick``), so the crossing is a register, the wire and the pick. Its paths form the path group ``broadcast``, reported beside ``xbar`` and ``reduce``.
+The scheduler decides ``engine_empty`` and the poses' sets by age (``set_by_age``) in the cycle that accepts a pose, from ``pose_in_valid``, so these cannot be taken a cycle ahead. The scheduler keeps a copy of both for each lane, and each lane forms its control words (stage enables, operand and source selects, coefficients, head offsets and plate-select masks) for the free-running residue and for the residue after a held cycle (always 1) from its own registers. The scheduler's two signals only pick one of the words at the register inputs, so the crossing is a register, the wire and the pick. Its paths form the path group ``broadcast``, reported beside ``xbar`` and ``reduce``.
 
 Scan and clock gating
 ---------------------

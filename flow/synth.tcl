@@ -29,11 +29,8 @@ close $file
 # register block, ring node, output stage, reset synchronisers) is kept the
 # same way, so that every cell's name starts with its unit's instance path
 # and the floorplan can hold a unit together by name.
-# The lanes' control picks are kept too, so that the scheduler's engine
-# state only selects at the register inputs and no decode follows it.
 set file [open $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil r]
 set adders {}
-set picks {}
 set units {}
 set in_top 0
 while {[gets $file line] >= 0} {
@@ -42,16 +39,13 @@ while {[gets $file line] >= 0} {
     if {[string match {mce_adder$*} $module]} {
       lappend adders $module
     }
-    if {[string match {mce_pick$*} $module]} {
-      lappend picks $module
-    }
   } elseif {$in_top && [regexp {^  cell \\(\S+) } $line -> type]} {
     lappend units $type
   }
 }
 close $file
-set ::env(SYNTH_KEEP_MODULES) [concat $adders $picks $units]
-puts "[llength $adders] adders, [llength $picks] picks and [llength $units] units mapped apart"
+set ::env(SYNTH_KEEP_MODULES) [concat $adders $units]
+puts "[llength $adders] adders and [llength $units] units mapped apart"
 
 # The generic ABC pass at the end of yosys synth turns a 35-bit Kogge-Stone
 # adder 40 gates deep, and the cell mapping then keeps 21 of them, so that

@@ -142,8 +142,7 @@ module mce_lane
   // accepts a pose. Both control words, for the free-running residue and
   // for the residue after a held cycle (always 1), are formed from this
   // lane's own registers, and the two scheduler signals only pick one at
-  // the register inputs. The pick cells are kept through synthesis so that
-  // no decode follows them.
+  // the register inputs.
   localparam logic [RESIDUE_BITS-1:0] HELD_RESIDUE = RESIDUE_BITS'(1);
 
   typedef struct packed {
@@ -242,23 +241,9 @@ module mce_lane
   assign free_sets = sets_at(free_residue, free_wrap, set_by_age, lane_set);
   assign held_sets = sets_at(HELD_RESIDUE, 1'b0, set_by_age, lane_set);
 
-  mce_pick #(
-    .WIDTH($bits(control_t))
-  ) u_control_pick (
-    .select(engine_empty),
-    .one(held_control),
-    .zero(free_control),
-    .value(next_control)
-  );
+  assign next_control = engine_empty ? held_control : free_control;
 
-  mce_pick #(
-    .WIDTH($bits(sets_t))
-  ) u_set_pick (
-    .select(engine_empty),
-    .one(held_sets),
-    .zero(free_sets),
-    .value(next_sets)
-  );
+  assign next_sets = engine_empty ? held_sets : free_sets;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,14 +360,7 @@ module mce_lane
   logic [31:0] next_ox;
   logic [31:0] next_oy;
 
-  mce_pick #(
-    .WIDTH(64)
-  ) u_offset_pick (
-    .select(next_sets.offsets),
-    .one({cfg_ox[1], cfg_oy[1]}),
-    .zero({cfg_ox[0], cfg_oy[0]}),
-    .value({next_ox, next_oy})
-  );
+  assign {next_ox, next_oy} = next_sets.offsets ? {cfg_ox[1], cfg_oy[1]} : {cfg_ox[0], cfg_oy[0]};
 
   always_ff @(posedge clk) begin
     bcast_ox <= next_ox;
@@ -510,24 +488,10 @@ module mce_lane
     end
   end
 
-  mce_pick #(
-    .WIDTH(2 * M * 16)
-  ) u_coefficient_pick (
-    .select(engine_empty),
-    .one(held_coefficient),
-    .zero(free_coefficient),
-    .value(set_coefficient)
-  );
+  assign set_coefficient = engine_empty ? held_coefficient : free_coefficient;
 
   for (genvar m = 0; m < M; m++) begin : g_coefficient
-    mce_pick #(
-      .WIDTH(16)
-    ) u_set_pick (
-      .select(next_sets.mac[m]),
-      .one(set_coefficient[1][m]),
-      .zero(set_coefficient[0][m]),
-      .value(next_coefficient[m])
-    );
+    assign next_coefficient[m] = next_sets.mac[m] ? set_coefficient[1][m] : set_coefficient[0][m];
   end
 
   always_ff @(posedge clk) begin
@@ -691,14 +655,9 @@ module mce_lane
   logic [OFFSET_WIDTH-1:0] next_above_x;
   logic [OFFSET_WIDTH-1:0] next_above_y;
 
-  mce_pick #(
-    .WIDTH(5 + 5 * OFFSET_WIDTH)
-  ) u_mask_pick (
-    .select(next_sets.plate),
-    .one({set_shift[1], set_half[1], set_below_half[1], set_from_shift[1], set_above_x[1], set_above_y[1]}),
-    .zero({set_shift[0], set_half[0], set_below_half[0], set_from_shift[0], set_above_x[0], set_above_y[0]}),
-    .value({next_shift, next_half, next_below_half, next_from_shift, next_above_x, next_above_y})
-  );
+  assign {next_shift, next_half, next_below_half, next_from_shift, next_above_x, next_above_y} = next_sets.plate
+    ? {set_shift[1], set_half[1], set_below_half[1], set_from_shift[1], set_above_x[1], set_above_y[1]}
+    : {set_shift[0], set_half[0], set_below_half[0], set_from_shift[0], set_above_x[0], set_above_y[0]};
 
   always_ff @(posedge clk) begin
     cell_shift <= next_shift;

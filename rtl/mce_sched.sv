@@ -90,6 +90,8 @@ module mce_sched
   assign free_residue = wrap ? '0 : residue + 1'b1;
   assign next_residue = hold ? '0 : free_residue;
 
+  // Kept, so that the lanes' copies below do not take over its loads.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       residue <= '0;
