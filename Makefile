@@ -54,7 +54,7 @@ define stage
 endef
 
 .PHONY: synth floorplan place cts route eco final signoff ci-flow check-floorplan early scan-shift picture clean
-.PHONY: check-layout clock-report four-state check-selects unit views do-views
+.PHONY: check-layout clock-report four-state check-selects unit views do-views unit-paths
 
 # The synthesised netlist is checked against the elaborated design with the
 # Liberty that synthesis mapped to.
@@ -177,6 +177,19 @@ four-state: synth
 check-selects: synth
 	scripts/check_selects $(RESULTS)/1_2_yosys.v $(ELABORATED) $(STDCELL_LIB) \
 	  --constant '*.lk_source_x' --constant '*.df2_top_source'
+
+# failing setup endpoints by start and end unit, in mode func at the slow
+# corner, of any stage's database
+UNIT_PATHS_ODB ?= $(RESULTS)/4_cts.odb
+UNIT_PATHS_PARASITICS ?= placement
+UNIT_PATHS_TREE ?= 1
+UNIT_PATHS_OUT ?= $(FLOW_BUILD)/unit_paths.txt
+
+unit-paths:
+	UNIT_PATHS_ODB=$(UNIT_PATHS_ODB) UNIT_PATHS_PARASITICS=$(UNIT_PATHS_PARASITICS) UNIT_PATHS_TREE=$(UNIT_PATHS_TREE) \
+	UNIT_PATHS_OUT=$(UNIT_PATHS_OUT) $(ORFS_ANY) NUM_CORES=$(FRONT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/unit_paths.tcl \
+	  RUN_LOG_NAME_STEM=unit_paths
+	cat $(UNIT_PATHS_OUT)
 
 # placed cells coloured by unit, kept in runs/
 picture: place
