@@ -14,7 +14,6 @@ STAMPS := $(FLOW_BUILD)/stamps
 
 # Arguments that change a result go into every stage's hash.
 FLOW_ARGS := BANK_FENCES=$(or $(BANK_FENCES),0)
-FLOW_ARGS += $(if $(filter 1,$(ECO)),ECO=1)
 FLOW_ARGS += $(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
 ORFS_ANY := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) $(FLOW_ARGS)
@@ -31,17 +30,19 @@ CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl
 # The ECO stage runs only with ECO=1; its detailed routing is not yet proven
-# on a full layout.
+# on a full layout. ECO goes into the hashes of the eco and final stages only,
+# so that the routed database is reused.
 ECO ?= 0
+ECO_ARGS := $(if $(filter 1,$(ECO)),ECO=1)
 FINAL_AFTER := $(if $(filter 1,$(ECO)),eco,route)
 FINAL_INPUTS := $(STAMPS)/$(FINAL_AFTER)
 
 # A stage runs again only when the content of its inputs or the flow's
 # arguments change, because a checkout or a copy moves file dates.
-# stage name, inputs, commands, thread count
+# stage name, inputs, commands, thread count, arguments of this stage alone
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$({ sha256sum $(2); echo '$(FLOW_ARGS) NUM_CORES=$(or $(4),$(FRONT_CORES))'; } | sha256sum | cut -c1-32); \
+	@hash=$$({ sha256sum $(2); echo '$(FLOW_ARGS)$(if $(5), $(5)) NUM_CORES=$(or $(4),$(FRONT_CORES))'; } | sha256sum | cut -c1-32); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -93,10 +94,12 @@ route: cts
 # repairs on the routed and extracted database, from the router's own result
 # (5_3_fillcell.odb) into 5_route.odb, so that the stage can run again
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(BACK_CORES))
+	$(call stage,eco,$(ECO_INPUTS),$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(BACK_CORES),$(ECO_ARGS))
 
+# The ECO stage writes over 5_route.odb, so without ECO the router's own
+# result is copied back first.
 final: $(FINAL_AFTER)
-	$(call stage,final,$(FINAL_INPUTS),$(ORFS_BACK) do-finish do-gds,$(BACK_CORES))
+	$(call stage,final,$(FINAL_INPUTS),$(if $(ECO_ARGS),,$(ORFS_BACK) do-5_route && )$(ORFS_BACK) do-finish do-gds,$(BACK_CORES),$(ECO_ARGS))
 
 # The sign-off, then the project's own checks of what it does not measure,
 # all on the final database. Every one runs, and any failure fails the target.
