@@ -60,10 +60,16 @@ foreach net {VDD VSS} {
 }
 
 # path groups
-foreach group {xbar reduce} {
+foreach group {xbar reduce broadcast} {
+  if {![sta::is_path_group_name $group]} {
+    utl::warn FLW 944 "$group: no such group"
+    continue
+  }
   set path [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
   if {[llength $path]} {
     utl::info FLW 940 [format "%s worst slack %.3f ns" $group [get_property $path slack]]
+  } else {
+    utl::warn FLW 945 "$group: no path"
   }
 }
 

@@ -118,10 +118,17 @@ estimate_parasitics -placement
 puts $report "after repair: setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
   TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ns,\
   hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
-foreach group {xbar reduce} {
+foreach group {xbar reduce broadcast} {
+  if {![sta::is_path_group_name $group]} {
+    puts $report "group $group: no such group"
+    continue
+  }
   set path [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
-  set slack [expr {[llength $path] ? [format %.3f [get_property $path slack]] : "none"}]
-  puts $report "group $group: WNS $slack ns"
+  if {[llength $path]} {
+    puts $report "group $group: WNS [format %.3f [get_property $path slack]] ns"
+  } else {
+    puts $report "group $group: no path"
+  }
 }
 close $report
 

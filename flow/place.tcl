@@ -2,12 +2,18 @@
 global_connect
 
 # worst slack of each path group
+# find_timing_paths ignores a -path_group that names no group and returns the
+# block's worst path, so a group missing from the constraints is named as such.
 set report [open $::env(REPORTS_DIR)/3_path_groups.rpt w]
-puts $report [format "%-10s %10s" group wns_ns]
-foreach group {xbar reduce} {
+puts $report [format "%-10s %14s" group wns_ns]
+foreach group {xbar reduce broadcast} {
+  if {![sta::is_path_group_name $group]} {
+    puts $report [format "%-10s %14s" $group "no such group"]
+    continue
+  }
   set path [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
-  set slack [expr {[llength $path] ? [format %.3f [get_property $path slack]] : "none"}]
-  puts $report [format "%-10s %10s" $group $slack]
+  set slack [expr {[llength $path] ? [format %.3f [get_property $path slack]] : "no path"}]
+  puts $report [format "%-10s %14s" $group $slack]
 }
-puts $report [format "%-10s %10s" all [sta::format_time [sta::worst_slack_cmd max] 3]]
+puts $report [format "%-10s %14s" all [sta::format_time [sta::worst_slack_cmd max] 3]]
 close $report

@@ -1,20 +1,20 @@
-run,commit,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count,standard cells um2,xbar WNS ns,reduce WNS ns,record
-trial-placement-1,before 862c0f1,detailed placement,-8.110,-8177,-0.43,13.5% of tiles,not routed,1790000,3.77,-2.87,trial-placement-1.rst
-synthesis-comparison,1608321 and 8c8ba22,synthesis,,,,,,1350000 (recipe C gated),,,synthesis.rst
-trial-placement-2,349f967,detailed placement,-10.517,-14104,not run,,not routed,1350000,3.551,-4.195,trial-placement-3.rst
-trial-placement-3,f0c370b,detailed placement,-7.156,-9294,not run,12.35% of tiles,not routed,1440000,3.504,-4.109,trial-placement-3.rst
-trial-placement-4,75e0774,detailed placement,-9.816,-11013,not run,,not routed,1480000,3.424,-3.405,trial-placement-4.rst
-trial-placement-5,a2a1113 without the rotation change,detailed placement,-6.689,-6162,not run,,not routed,1486000,3.225,-3.707,trial-placement-5.rst
-trial-placement-6,lane counters of a2a1113 only,detailed placement,-6.534,-6121,not run,,not routed,1406000,3.870,-3.595,trial-placement-5.rst
-trial-placement-7,8fb704c,detailed placement,-5.917,,not run,,not routed,1412000,2.762,-3.801,trial-placement-5.rst
-trial-placement-8,8fb704c with da39d51,detailed placement,-3.985,-3846,not run,,not routed,1365000,3.380,-1.711,trial-placement-5.rst
-trial-placement-9,299409f,detailed placement,-3.658,-3315,not run,,not routed,1365000,3.643,not reported,trial-placement-9.rst
-trial-placement-11,5038070,detailed placement,-4.050,-3066,not run,,not routed,1370000,3.648,-2.552,trial-placement-9.rst
-first-layout,8fb704c with da39d51 and 3f63c1d,GDS and full sign-off,-4.079,-4655,-0.047,0,73 in the wells deck (2 deck parts unfinished),1365000,3.109 after the tree,-2.126 after the tree,first-layout.rst
-floorplan-fixes,4c3fcb6,clock tree (estimated),-3.424,-5439.0,0.029,,not routed,,2.322,-2.702,floorplan-fixes.rst
-trial-placement-12,38be225,detailed placement,-2.498 (func -1.000),-225.1 (func -111.0),not run,,not routed,,1.447,-0.134,trial-placement-12.rst
-trial-placement-13,3e3fb51,detailed placement,-2.873 (func -1.764),-859.7 (func -523.4),not run,,not routed,,3.110,0.100,trial-placement-12.rst
-second-layout,2522a49 with the flow of b5225ac,clock tree (global route stopped on 9 overflowed edges),-1.316 func after the tree (-0.973 placed),-302.7 func after the tree,0.048 after the tree,9 edges,not routed,1745756 at synthesis,2.918 after the tree,-0.570 after the tree,second-layout.rst
-views-first-layout,4c0a3bb on the first layout's final database,hand-off views and their checks (make do-views),,,,,,,,,views-first-layout.rst
-unit-placement-1,2522a49 with the flow of 3024aed and its fixes (GPL_TIMING_DRIVEN off),global route (0 overflowed edges; detailed routing stopped in its first iterations for the second attempt),-3.080 func after the tree (-9.039 placed),-4591.0 func after the tree (-12286.2 placed),0.042 after the tree (clock stage),0 edges,not routed,1762893 at synthesis,3.071 after the tree (3.290 placed),-1.351 after the tree (-1.133 placed),closure.rst
-unit-placement-2,2522a49 with the flow of 102aa62,clock tree; global route of 1c3a365 without overflow; detailed routing running,-0.978 func after the tree (-0.345 placed),-29.9 func after the tree (-2.6 placed),0.074 func after the tree at the slow corner (0.028 clock stage),19 edges at 102aa62; 0 at 1c3a365,not routed,1762893 at synthesis,1.836 after the tree (1.837 placed),0.335 after the tree (0.621 placed),closure.rst
+run,commit,stage reached,setup WNS ns,setup TNS ns,hold WNS ns,overflow,DRC count,standard cells um2,xbar WNS ns,reduce WNS ns,broadcast WNS ns,record
+trial-placement-1,before 862c0f1,detailed placement,-8.110,-8177,-0.43,13.5% of tiles,not routed,1790000,3.77,-2.87,,trial-placement-1.rst
+synthesis-comparison,1608321 and 8c8ba22,synthesis,,,,,,1350000 (recipe C gated),,,,synthesis.rst
+trial-placement-2,349f967,detailed placement,-10.517,-14104,not run,,not routed,1350000,3.551,-4.195,,trial-placement-3.rst
+trial-placement-3,f0c370b,detailed placement,-7.156,-9294,not run,12.35% of tiles,not routed,1440000,3.504,-4.109,,trial-placement-3.rst
+trial-placement-4,75e0774,detailed placement,-9.816,-11013,not run,,not routed,1480000,3.424,-3.405,,trial-placement-4.rst
+trial-placement-5,a2a1113 without the rotation change,detailed placement,-6.689,-6162,not run,,not routed,1486000,3.225,-3.707,,trial-placement-5.rst
+trial-placement-6,lane counters of a2a1113 only,detailed placement,-6.534,-6121,not run,,not routed,1406000,3.870,-3.595,,trial-placement-5.rst
+trial-placement-7,8fb704c,detailed placement,-5.917,,not run,,not routed,1412000,2.762,-3.801,,trial-placement-5.rst
+trial-placement-8,8fb704c with da39d51,detailed placement,-3.985,-3846,not run,,not routed,1365000,3.380,-1.711,,trial-placement-5.rst
+trial-placement-9,299409f,detailed placement,-3.658,-3315,not run,,not routed,1365000,3.643,not reported,,trial-placement-9.rst
+trial-placement-11,5038070,detailed placement,-4.050,-3066,not run,,not routed,1370000,3.648,-2.552,,trial-placement-9.rst
+first-layout,8fb704c with da39d51 and 3f63c1d,GDS and full sign-off,-4.079,-4655,-0.047,0,73 in the wells deck (2 deck parts unfinished),1365000,3.109 after the tree,-2.126 after the tree,,first-layout.rst
+floorplan-fixes,4c3fcb6,clock tree (estimated),-3.424,-5439.0,0.029,,not routed,,2.322,-2.702,,floorplan-fixes.rst
+trial-placement-12,38be225,detailed placement,-2.498 (func -1.000),-225.1 (func -111.0),not run,,not routed,,1.447,-0.134,,trial-placement-12.rst
+trial-placement-13,3e3fb51,detailed placement,-2.873 (func -1.764),-859.7 (func -523.4),not run,,not routed,,3.110,0.100,,trial-placement-12.rst
+second-layout,2522a49 with the flow of b5225ac,clock tree (global route stopped on 9 overflowed edges),-1.316 func after the tree (-0.973 placed),-302.7 func after the tree,0.048 after the tree,9 edges,not routed,1745756 at synthesis,2.918 after the tree,-0.570 after the tree,,second-layout.rst
+views-first-layout,4c0a3bb on the first layout's final database,hand-off views and their checks (make do-views),,,,,,,,,,views-first-layout.rst
+unit-placement-1,2522a49 with the flow of 3024aed and its fixes (GPL_TIMING_DRIVEN off),global route (0 overflowed edges; detailed routing stopped in its first iterations for the second attempt),-3.080 func after the tree (-9.039 placed),-4591.0 func after the tree (-12286.2 placed),0.042 after the tree (clock stage),0 edges,not routed,1762893 at synthesis,3.071 after the tree (3.290 placed),-1.351 after the tree (-1.133 placed),,closure.rst
+unit-placement-2,2522a49 with the flow of 102aa62,clock tree; global route of 1c3a365 without overflow; detailed routing running,-0.978 func after the tree (-0.345 placed),-29.9 func after the tree (-2.6 placed),0.074 func after the tree at the slow corner (0.028 clock stage),19 edges at 102aa62; 0 at 1c3a365,not routed,1762893 at synthesis,1.836 after the tree (1.837 placed),0.335 after the tree (0.621 placed),,closure.rst
