@@ -14,10 +14,13 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # add 15 to 20% and bring a lane to about 70%. The fill equals the flow's
 # placement density, so the placer spreads nothing past it.
 set region_fill $::env(PLACE_DENSITY)
-set channel [expr {round(30.0 * $dbu)}]
+# Channels of 24 um, not 30, since the closure RTL's write and pick registers
+# widen each lane by several um and the lanes would pass the east channel. The
+# bank output rows moved beside the SRAM pins stay within 16 um of the halo.
+set channel [expr {round(24.0 * $dbu)}]
 set halo [expr {round(40.0 * $dbu)}]
 
-# band between the SRAM halos, 30 um in from each, on whole rows
+# band between the SRAM halos, a channel in from each, on whole rows
 set band_bottom [$core yMin]
 set band_top [$core yMax]
 foreach inst [$block getInsts] {
