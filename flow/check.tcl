@@ -9,9 +9,7 @@ set failures {}
 if {![check_setup -unconstrained_endpoints]} {
   lappend failures "unconstrained endpoints"
 }
-# scan_replace also looks up cells that synthesis named itself (a path ending
-# in ._NN_) and prints the same warning; no constraint names such a cell.
-set unmatched [exec sh -c "grep -h 'WARNING STA.* not found' $::env(LOG_DIR)/*.log | grep -v \"\\._\[0-9\]*_' not found\" || true"]
+set unmatched [exec sh -c "grep -h 'WARNING STA.* not found' $::env(LOG_DIR)/*.log || true"]
 if {$unmatched ne ""} {
   puts $unmatched
   lappend failures "constraints that match nothing"

@@ -1,13 +1,17 @@
 # Each flop of the kit has a scan twin with the same pins and the same reset,
 # plus SCD and SCE. scan_replace crashes on this kit once the power grid is
 # built, so it runs here.
-scan_replace
-
 # It puts a new instance in the place of each flop, so every constraint that
-# named a flop has lost it (group_path -from comes out empty). The stage's
-# constraints are read again.
+# named a flop loses it (group_path -from comes out empty), and the stage's
+# constraints are written out before and read back after. Reading 1_synth.sdc
+# back instead took ten minutes, since it still names the 11,000 buffers that
+# the floorplan has removed, and the timer searches every instance for each
+# name that it does not find.
+set constraints $::env(RESULTS_DIR)/2_1_before_scan.sdc
+write_sdc -no_timestamp $constraints
+scan_replace
 sta::clear_sta
-read_sdc $::env(RESULTS_DIR)/1_synth.sdc
+read_sdc $constraints
 
 # scan enable on every flop
 # The scan data pins stay open until the chains are stitched after placement.
