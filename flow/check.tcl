@@ -9,9 +9,7 @@ set failures {}
 if {![check_setup -unconstrained_endpoints]} {
   lappend failures "unconstrained endpoints"
 }
-# scan_replace also looks up cells that synthesis named itself (a path ending
-# in ._NN_) and prints the same warning; no constraint names such a cell.
-set unmatched [exec sh -c "grep -h 'WARNING STA.* not found' $::env(LOG_DIR)/*.log | grep -v \"\\._\[0-9\]*_' not found\" || true"]
+set unmatched [exec sh -c "grep -h 'WARNING STA.* not found' $::env(LOG_DIR)/*.log || true"]
 if {$unmatched ne ""} {
   puts $unmatched
   lappend failures "constraints that match nothing"
@@ -60,10 +58,16 @@ foreach net {VDD VSS} {
 }
 
 # path groups
-foreach group {xbar reduce} {
+foreach group {xbar reduce broadcast} {
+  if {![sta::is_path_group_name $group]} {
+    utl::warn FLW 944 "$group: no such group"
+    continue
+  }
   set path [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
   if {[llength $path]} {
     utl::info FLW 940 [format "%s worst slack %.3f ns" $group [get_property $path slack]]
+  } else {
+    utl::warn FLW 945 "$group: no path"
   }
 }
 
