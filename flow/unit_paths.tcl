@@ -48,14 +48,19 @@ proc instance_of {pin} {
 
 set report [open $::env(UNIT_PATHS_OUT) w]
 puts $report "parasitics $parasitics, clock tree [expr {$::clock_tree_built ? {built} : {ideal}}]"
-puts $report [format "setup WNS %.3f ns, TNS %.1f ns, %d endpoints failing; hold WNS %.3f ns" \
-  [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::endpoint_violation_count max] [sta::worst_slack_cmd min]]
+puts $report "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
+  TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ns,\
+  [sta::endpoint_violation_count max] endpoints failing; hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
 foreach group {xbar reduce broadcast} {
+  if {![sta::is_path_group_name $group]} {
+    puts $report "group $group: no such group"
+    continue
+  }
   set path [find_timing_paths -path_group $group -sort_by_slack -group_path_count 1]
   if {[llength $path]} {
     puts $report [format "group %-9s WNS %.3f ns" $group [get_property $path slack]]
   } else {
-    puts $report "group $group: no such group"
+    puts $report "group $group: no path"
   }
 }
 
