@@ -242,7 +242,7 @@ Ordering rule
 
 The ring has no back-pressure. The master must have at most one request outstanding on the whole ring: it sends the next request only after the reply to the previous one has returned, or after ``RING_TIMEOUT`` ring cycles without a reply. A node takes the request, then sends its reply in place of the consumed packet, so a reply never meets a packet passing through the same node.
 
-The node sends the first byte of its reply at most ``RING_RESPONSE`` = 24 ``ring_clk`` cycles after the last byte of the request arrived, with the clocks at their specified frequencies. Inside the core a request takes at most 20 ``clk`` cycles from ``req`` to ``ack`` for a map access (two in the synchroniser, two to take and carry out the request, one in the scheduler's request register, up to eleven waiting for a free bank cycle, three for read data and one for ``ack``) and six for any other request, whose ``ack`` waits until a head register write or a commit has taken effect. At 133 MHz that is at most 150 ns, under four ``ring_clk`` cycles; the rest is the node's framing and the two synchronisers. ``RING_TIMEOUT`` is 64 cycles, which also covers a reply that crosses every other node of a two-engine ring.
+The node sends the first byte of its reply at most ``RING_RESPONSE`` = 24 ``ring_clk`` cycles after the last byte of the request arrived, with the clocks at their specified frequencies. Inside the core a request takes at most 20 ``clk`` cycles from ``req`` to ``ack`` for a map access (two in the synchroniser, two to take and carry out the request, one in the scheduler's request register, up to eleven waiting for a free bank cycle, three for read data and one for ``ack``) and six for any other request, whose ``ack`` waits until a head register write has taken effect. At 133 MHz that is at most 150 ns, under four ``ring_clk`` cycles; the rest is the node's framing and the two synchronisers. ``RING_TIMEOUT`` is 64 cycles, which also covers a reply that crosses every other node of a two-engine ring.
 
 If a request for a node arrives while the node is still busy with an earlier one (a master that breaks the ordering rule), the new request is dropped without a reply and ``ring_error`` is set. If a packet for another node or a reply arrives while the node is sending its own reply, the packet is forwarded, the rest of the reply is not sent, and ``ring_error`` is set. Packets for other nodes are always forwarded. A packet of the wrong length (``ring_in_valid`` falling before byte 12 of a request, or staying high after it) is dropped without a reply and sets ``ring_error``; bytes up to the next low cycle of ``ring_in_valid`` are ignored. A reply packet is forwarded whatever its length.
 
@@ -404,7 +404,7 @@ The reply to a ``STATUS`` read carries the values before the clear, while its st
 Configuration sets
 ~~~~~~~~~~~~~~~~~~
 
-All configuration registers (head offsets, arm coefficients, solve coefficients, plate origins, pitch and row scales) exist twice, as set 0 and set 1. One is active and the other idle. A pose is computed entirely with the set that was active in its accepting cycle. Writes always go to the idle set. A commit makes the idle set active for every pose accepted from the second ``clk`` cycle after the core carries out the commit, and the previously active set becomes idle. The commit's reply is sent after that, so every pose accepted after the reply arrives uses the new set. A write to a head's register takes its value three ``clk`` cycles after the core carries it out, before its reply is sent.
+All configuration registers (head offsets, arm coefficients, solve coefficients, plate origins, pitch and row scales) exist twice, as set 0 and set 1. One is active and the other idle. A pose is computed entirely with the set that was active in its accepting cycle. Writes always go to the idle set. A commit makes the idle set active for every pose accepted from the ``clk`` cycle after the core carries out the commit, and the previously active set becomes idle. The commit's reply is sent after that, so every pose accepted after the reply arrives uses the new set. A write to a head's register takes its value three ``clk`` cycles after the core carries it out, before its reply is sent.
 
 While any pose in flight still uses the idle set (``idle_free`` low, for at most ``AGES`` x ``INTERVAL`` = 84 core cycles after a commit, since a pose counts as in flight until the end of its seventh frame), a write to a configuration register is refused and changes nothing. At the specified clock frequencies a request that follows the commit's reply reaches the core more than 100 core cycles later, after every pose of the old set has left, so the refusal is seen only with a slower core clock. A commit is refused while ``core_reset_seen`` is set, so that a set partly cleared by a reset is never made active. The master reads ``STATUS`` after any reset before it loads and commits a set.
 

@@ -550,7 +550,7 @@ Memories
 
 Plate *p* has two RM_IHPSG13_1P_256x64_c2_bm_bist banks: ``u_bank_even`` holds node rows 0, 2, ..., 14 and ``u_bank_odd`` rows 1, 3, ..., 15. Word *i* 32 + *k* of a bank holds word *k* of its *i*-th row, which holds nodes *k* and *k* + 1. A cell in row *r* and column *k* is read as word ceil(*r*/2) 32 + *k* of the even bank and floor(*r*/2) 32 + *k* of the odd bank, and the row's parity tells the lane which word is the upper row. A ring map address (plate, row, word) selects the bank by the row's parity.
 
-Each bank has pin registers for A_MEN, A_WEN, A_REN and A_ADDR, and an output register beside its pins, which loads one cycle after a read. A_DIN comes from the held write data of the register block. A_DLY is tied high, every A_BM bit is set, and the test port is held off. In a pass, the lowest-numbered lane on a plate takes read slot 1 and the next takes slot 2; a third or fourth lane on the plate is refused and its correction is zero. A map access from the ring waits for a residue whose bank cycle no pass can use, so it never delays a pose. The scheduler registers the register block's map request at its own edge and the crossbar registers the write enable, address and write data at its edge, so that no map write crosses the strip into the bank logic in one cycle. The access starts one to twelve cycles after the scheduler's request register is set, two to thirteen after the register block asks. A read's data is returned three cycles after its start.
+Each bank has pin registers for A_MEN, A_WEN, A_REN and A_ADDR, and an output register beside its pins, which loads one cycle after a read. A_DIN comes from the plate's write data register. A_DLY is tied high, every A_BM bit is set, and the test port is held off. In a pass, the lowest-numbered lane on a plate takes read slot 1 and the next takes slot 2; a third or fourth lane on the plate is refused and its correction is zero. A map access from the ring waits for a residue whose bank cycle no pass can use, so it never delays a pose. The scheduler registers the register block's map request at its own edge, the crossbar registers the write enable and address at its edge, and each plate registers the write data beside its two SRAMs, so that no map write crosses the strip into the bank logic or an SRAM pin in one cycle. The access starts one to twelve cycles after the scheduler's request register is set, two to thirteen after the register block asks. A read's data is returned three cycles after its start.
 
 Units
 -----
@@ -563,10 +563,10 @@ Units
      - Contents
    * - head lane (four)
      - ``mce_lane``
-     - write bus registers; both sets of the head's offsets, arm and solve coefficients behind clock gates; own copy of the active set; control picks; pose register; four multiply-add units with their operand selects; lookup point; plate select; slot; cell, difference, row and correction registers; final-pass registers; solve partials
+     - write bus registers; both sets of the head's offsets, arm and solve coefficients behind clock gates; control picks; pose register; four multiply-add units with their operand selects; lookup point; plate select; slot; cell, difference, row and correction registers; final-pass registers; solve partials
    * - sample scheduler
      - ``mce_sched``
-     - admission and ready, residue counter, poses in flight by age with their set and store slot, a copy of the engine state for each lane, own copy of the active set, stage enables for the other units, idle-set busy, head events, map request register and grant, iteration and latency assertions
+     - admission and ready, residue counter, poses in flight by age with their set and store slot, a copy of the engine state for each lane, stage enables for the other units, idle-set busy, head events, map request register and grant, iteration and latency assertions
    * - map crossbar
      - ``mce_xbar``, ``mce_bank``, ``mce_sram``
      - map access registers, slot arbitration and address select per bank, map access routing, pin and output registers, map read data
@@ -581,12 +581,12 @@ Units
      - ring node: forwarding, hop count, framing, reply, sticky ``core_reset_seen`` and ``ring_error``, ring half of the handshake
    * - register block with map load
      - ``mce_regs``
-     - core half of the handshake, request execution, both sets of plate origins, pitch and row scales, commit register and own copy of the active set, status, counters, map port, lane write strobes
+     - core half of the handshake, request execution, both sets of plate origins, pitch and row scales, active set and commit, status, counters, map port, lane write strobes
 
 Clocks, resets and crossings
 ----------------------------
 
-``clk`` clocks the core and ``ring_clk`` the ring node; they are asynchronous. The ring node hands each request to the core by a four-phase handshake: the request, held command, address and data (no reset) stay stable while ``req`` is high, ``req`` crosses through ``mce_sync`` into the core, the core copies the held request, executes it, loads its held response (no reset) and raises ``ack``, which crosses back through ``mce_sync``. A request outside the map raises ``ack`` three cycles after the cycle in which it is executed, when a lane field that it writes has taken its value and a commit has reached every copy of the active set (see Configuration writes and commit). A map request raises it in the cycle after its write is granted or its read data returns. Only the request, acknowledge and state registers are reset, so a transfer caught by a reset on either side completes whole or not at all. Each domain also synchronises the other's reset state, so that a reset on either side clears both halves of the handshake.
+``clk`` clocks the core and ``ring_clk`` the ring node; they are asynchronous. The ring node hands each request to the core by a four-phase handshake: the request, held command, address and data (no reset) stay stable while ``req`` is high, ``req`` crosses through ``mce_sync`` into the core, the core copies the held request, executes it, loads its held response (no reset) and raises ``ack``, which crosses back through ``mce_sync``. A request outside the map raises ``ack`` three cycles after the cycle in which it is executed, when a lane field that it writes has taken its value (see Configuration writes and commit). A map request raises it in the cycle after its write is granted or its read data returns. Only the request, acknowledge and state registers are reset, so a transfer caught by a reset on either side completes whole or not at all. Each domain also synchronises the other's reset state, so that a reset on either side clears both halves of the handshake.
 
 The core reset is synchronised on assertion and on release by flip-flops without reset (``mce_core_reset``). Its second stage drives ``mem_stop``, which clears the bank pin registers' enables at a clock edge, and its third stage drives ``core_rst_n`` one cycle later, the asynchronous reset of the core registers. So a reset never lands inside an SRAM setup or hold window, and the scheduler is still running when the SRAM enables clear. The core enters reset 3 to 4 clk cycles after ``rst_n`` falls and leaves it 3 to 4 cycles after ``rst_n`` rises. ``pose_in_ready`` falls with ``mem_stop`` and rises in the cycle after ``core_rst_n`` is released. The ring reset asserts asynchronously and releases after two ``ring_clk`` edges (``mce_reset_sync``).
 
@@ -595,7 +595,7 @@ Each reset's minimum length is 4 ``ring_clk`` cycles (160 ns). This covers the c
 Configuration writes and commit
 -------------------------------
 
-The register block sits at the west end beside the ring pins, up to 4.4 mm from the lanes it configures. No configuration or map write crosses the strip into decode logic or a clock gate's enable in one cycle, and every unit switches to a new set at the same edge. With E the cycle in which the register block executes a request:
+The register block sits at the west end beside the ring pins, up to 4.4 mm from the lanes it configures. No configuration or map write crosses the strip into decode logic or a clock gate's enable in one cycle. With E the cycle in which the register block executes a request:
 
 .. list-table::
    :header-rows: 1
@@ -605,15 +605,17 @@ The register block sits at the west end beside the ring pins, up to 4.4 mm from 
      - Commit
    * - E + 1
      - the register block loads the lane's own strobe (decoded from address bits 6:5), the idle set, the 5-bit field number and the data
-     - the register block loads its commit register
+     - the register block flips the active set
    * - E + 2
      - the lane loads them into its own write registers; the field's clock-gate enable is decoded from these in the following cycle
-     - the register block, the scheduler and each lane flip their own copy of the active set
+     -
    * - E + 3
      - the field takes the data; ``ack`` rises
      - ``ack`` rises
 
-A pose accepted in cycle E + 2 or later uses the new set, and a pose accepted in cycle E + 1 or earlier the old one. The strobe and commit registers are reset by the core reset, so a reset never makes a write; the field, data and set registers have no reset. Plate origins, pitch and row scales are held in the register block and written at edge E + 1. Their values reach the lanes and the reduction tree with two cycles (constraints/config.sdc), which the assertions in ``mce_regs`` and ``ordesa_mce`` justify: a set changes only while no pose uses it, and a pose takes it only after a commit, which is a ring request of its own and cannot follow a write within four cycles. Every copy of the active set is asserted equal to the register block's in every cycle.
+A pose accepted in cycle E + 1 or later uses the new set, and a pose accepted in cycle E or earlier the old one. The strobe registers are reset by the core reset, so a reset never makes a write; the field, data and set registers have no reset. Plate origins, pitch and row scales are held in the register block and written at edge E + 1. Their values reach the lanes and the reduction tree with two cycles (constraints/config.sdc), which the assertions in ``mce_regs`` and ``ordesa_mce`` justify: a set changes only while no pose uses it, and a pose takes it only after a commit, which is a ring request of its own and cannot follow a write within four cycles.
+
+The active set stays one register in the register block that every unit reads in the same cycle. After the tree of flow 102aa62 none of its paths missed (its worst slack was +0.855 ns, into the register block's own plate origins), so it is not copied into each unit.
 
 The scheduler decides ``engine_empty`` and the poses' sets by age (``set_by_age``) in the cycle that accepts a pose, from ``pose_in_valid``, so these cannot be taken a cycle ahead. The scheduler keeps a copy of both for each lane, and each lane forms its control words (stage enables, operand and source selects, coefficients, head offsets and plate-select masks) for the free-running residue and for the residue after a held cycle (always 1) from its own registers. The scheduler's two signals only pick one of the words at the register inputs, so the crossing is a register, the wire and the pick. Its paths form the path group ``broadcast``, reported beside ``xbar`` and ``reduce``.
 
@@ -658,12 +660,12 @@ The plan first estimated about 32,000 cells. The design holds over three times t
    * - total
      - 81,110
 
-The flow's synthesis of the frozen RTL (commit 2522a49; flow/config.mk, with ABC in one delay-oriented mapping pass and each adder mapped on its own through flow/synth.tcl) gives 107,016 cells without buffers and ties, with 15,083 flip-flops, and 1.746 mm2 of standard cells without ABC's buffers. The flow now maps each unit instance of the top apart as well and flattens it afterwards, so that every cell is named under its unit, and keeps the operand select flops of different consumers apart. Its synthesis of the same RTL (commit 5798986, runs/synthesis.rst) gives 108,238 logic cells and 8 SRAMs, 15,199 flip-flops and 1.763 mm2 of standard cells, 46.4% of the frozen core with the SRAMs, and scripts/check_units finds no logic cell without a unit. The 150 adders hold 22,716 of those cells. The eight SRAMs take 0.745 mm2. The planned size is corrected to 110,000 cells, which covers the frozen count, and the sign-off's size bar is 1.5 times that, 165,000 cells. ``LANE_MULTIPLIERS`` stays at 4, the only value with a schedule, and nothing is cut or added to move the count.
+The flow's synthesis of the frozen RTL (commit 2522a49; flow/config.mk, with ABC in one delay-oriented mapping pass and each adder mapped on its own through flow/synth.tcl) gives 107,016 cells without buffers and ties, with 15,083 flip-flops, and 1.746 mm2 of standard cells without ABC's buffers. The flow now maps each unit instance of the top apart as well and flattens it afterwards, so that every cell is named under its unit, and keeps the operand select flops of different consumers apart. Its synthesis of the same RTL (commit 5798986, runs/synthesis.rst) gives 108,238 logic cells and 8 SRAMs, 15,199 flip-flops and 1.763 mm2 of standard cells, 46.4% of the frozen core with the SRAMs, and scripts/check_units finds no logic cell without a unit. The 150 adders hold 22,716 of those cells. The eight SRAMs take 0.745 mm2. The planned size is corrected to 110,000 cells, which covers the frozen count, and the sign-off's size bar is 1.5 times that, 165,000 cells. The RTL frozen again at commit 81c9647 adds the lanes' write registers and copies of the active set, the scheduler's copies of the engine state and its map request register, and the crossbar's map access registers: its synthesis gives 108,959 logic cells and 8 SRAMs (108,967 against the bar of 165,000), 15,474 flip-flops and 1.782 mm2 of standard cells, 46.8% of the frozen core with the SRAMs. ``LANE_MULTIPLIERS`` stays at 4, the only value with a schedule, and nothing is cut or added to move the count.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2522a49. Every later change to rtl/ names its reason (a report, a review row or a failing test) in its commit.
+The RTL was first frozen at commit 2522a49. It was reopened once, for the timing after the clock tree of the placement by unit (flow of commit 102aa62), where configuration writes from the register block and the scheduler's broadcast crossed the strip in one cycle and missed by 0.978 ns. The changes of the section Configuration writes and commit, and nothing else, were made, and the RTL is frozen again at commit 81c9647. Every later change to rtl/ names its reason (a report, a review row or a failing test) in its commit.
 
 Floorplan
 ---------

@@ -12,7 +12,6 @@ module mce_lane
   input  logic [RESIDUE_BITS-1:0]         residue,
   input  logic                            engine_empty,
   input  logic [AGES-1:0]                 set_by_age,
-  input  logic                            commit,
   input  logic                            active_set,
 
   // configuration write port
@@ -82,27 +81,6 @@ module mce_lane
     if (rst_n) begin
       assert ((engine_empty ? '0 : lane_count) == residue)
         else $error("lane %0d frame position %0d differs from the scheduler's %0d", LANE, lane_count, residue);
-    end
-  end
-
-  // own copy of the active set
-  // Every unit flips its copy from the register block's commit register at
-  // the same edge, so that no pose sees two sets. The register block's copy
-  // serves only this assertion.
-  logic lane_set;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lane_set <= 1'b0;
-    end else if (commit) begin
-      lane_set <= !lane_set;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (lane_set == active_set)
-        else $error("lane %0d active set %0d differs from the register block's %0d", LANE, lane_set, active_set);
     end
   end
 
@@ -238,8 +216,8 @@ module mce_lane
 
   assign free_control = control_at(free_residue);
   assign held_control = control_at(HELD_RESIDUE);
-  assign free_sets = sets_at(free_residue, free_wrap, set_by_age, lane_set);
-  assign held_sets = sets_at(HELD_RESIDUE, 1'b0, set_by_age, lane_set);
+  assign free_sets = sets_at(free_residue, free_wrap, set_by_age, active_set);
+  assign held_sets = sets_at(HELD_RESIDUE, 1'b0, set_by_age, active_set);
 
   assign next_control = engine_empty ? held_control : free_control;
 
@@ -295,7 +273,7 @@ module mce_lane
 
   always_ff @(posedge clk) begin
     if (rst_n && write_strobe) begin
-      assert (write_set != lane_set)
+      assert (write_set != active_set)
         else $error("lane %0d configuration written in the active set", LANE);
     end
   end

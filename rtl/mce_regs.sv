@@ -12,7 +12,6 @@ module mce_regs #(
   output logic [2:0]            rsp_status,
   output logic [63:0]           rsp_rdata,
   input  logic                  idle_busy,
-  output logic                  commit,
   output logic                  active_set,
   output logic [1:0][3:0][31:0] plate_x0,
   output logic [1:0][3:0][31:0] plate_y0,
@@ -166,8 +165,7 @@ module mce_regs #(
 
   // handshake and sequencing
   // A request outside the map is answered in EXECUTE but acknowledged two
-  // cycles later, when a lane field written by it has taken its value and a
-  // commit has reached every unit's copy of the active set.
+  // cycles later, when a lane field written by it has taken its value.
   logic answer;
   logic respond;
 
@@ -263,21 +261,15 @@ module mce_regs #(
       !$stable({plate_x0[set], plate_y0[set], pitch[set], scale3[set], scale6[set]}) |-> $past(active_set) != 1'(set) && !$past(idle_busy))
       else $error("configuration of set %0d changed while in use", set);
   end
-  assert property (@(posedge clk) disable iff (!rst_n) config_write |=> !commit)
+  assert property (@(posedge clk) disable iff (!rst_n) config_write |=> $stable(active_set))
     else $error("commit in the cycle after a configuration write");
 
-  // commit, registered once
-  // Every unit flips its own copy of the active set from this register at
-  // the same edge, so that no pose sees two sets.
+  // active set
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      commit <= 1'b0;
       active_set <= 1'b0;
-    end else begin
-      commit <= executing && request_cmd == COMMAND_COMMIT;
-      if (commit) begin
-        active_set <= !active_set;
-      end
+    end else if (executing && request_cmd == COMMAND_COMMIT) begin
+      active_set <= !active_set;
     end
   end
 

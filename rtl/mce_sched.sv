@@ -9,7 +9,6 @@ module mce_sched
   input  logic                    pose_in_valid,
   output logic                    pose_in_ready,
   output logic                    accept,
-  input  logic                    commit,
   input  logic                    active_set,
   output logic                    idle_busy,
 
@@ -45,24 +44,6 @@ module mce_sched
   output logic                    map_grant
 );
 
-  // own copy of the active set
-  // The register block's copy serves only the assertion.
-  logic sched_set;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sched_set <= 1'b0;
-    end else if (commit) begin
-      sched_set <= !sched_set;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (sched_set == active_set)
-        else $error("scheduler active set %0d differs from the register block's %0d", sched_set, active_set);
-    end
-  end
 
   localparam logic [2:0] SLOTS = 3'(AGES);
 
@@ -117,7 +98,7 @@ module mce_sched
       end
       if (accept) begin
         valid_by_age[0] <= 1'b1;
-        set_by_age[0] <= sched_set;
+        set_by_age[0] <= active_set;
         slot_by_age[0] <= next_slot;
       end
     end
@@ -139,7 +120,7 @@ module mce_sched
           lane_sets[h] <= {lane_sets[h][AGES-2:0], 1'b0};
         end
         if (accept) begin
-          lane_sets[h][0] <= sched_set;
+          lane_sets[h][0] <= active_set;
         end
       end
     end
@@ -158,7 +139,7 @@ module mce_sched
   always_comb begin
     idle_busy = 1'b0;
     for (int a = 0; a < AGES; a++) begin
-      if (valid_by_age[a] && set_by_age[a] != sched_set) begin
+      if (valid_by_age[a] && set_by_age[a] != active_set) begin
         idle_busy = 1'b1;
       end
     end
@@ -189,7 +170,7 @@ module mce_sched
     next_slot_by_age = slot_by_age;
     if (accept) begin
       next_valid[0] = 1'b1;
-      next_set[0] = sched_set;
+      next_set[0] = active_set;
       next_slot_by_age[0] = next_slot;
     end
   end

@@ -29,15 +29,14 @@ module mce_xbar (
   // map access, registered at the crossbar's edge
   // The register block holds these for the whole request, and the
   // scheduler grants a cycle after its own request register, so the
-  // registered copies are settled at the grant.
+  // registered copies are settled at the grant. The write data is
+  // registered by each plate, beside its two SRAMs.
   logic        map_write;
   logic [10:0] map_address;
-  logic [63:0] map_data;
 
   always_ff @(posedge clk) begin
     map_write <= map_we;
     map_address <= map_addr;
-    map_data <= map_wdata;
   end
 
   // map word placement: plate, row parity selects the bank
@@ -50,6 +49,12 @@ module mce_xbar (
   assign map_word = {map_address[8:6], map_address[4:0]};
 
   for (genvar p = 0; p < 4; p++) begin : g_plate
+    logic [63:0] map_data;
+
+    always_ff @(posedge clk) begin
+      map_data <= map_wdata;
+    end
+
     // lanes served in this slot: the lowest lane on the plate, then the next
     logic       found;
     logic [1:0] lane;

@@ -77,7 +77,6 @@ module ordesa_mce
   );
 
   logic                  idle_busy;
-  logic                  commit;
   logic                  active_set;
   logic [1:0][3:0][31:0] plate_x0;
   logic [1:0][3:0][31:0] plate_y0;
@@ -112,7 +111,6 @@ module ordesa_mce
     .rsp_status(rsp_status),
     .rsp_rdata(rsp_rdata),
     .idle_busy(idle_busy),
-    .commit(commit),
     .active_set(active_set),
     .plate_x0(plate_x0),
     .plate_y0(plate_y0),
@@ -137,7 +135,7 @@ module ordesa_mce
   // lane configuration changes only in a set that no pose uses
   assert property (@(posedge clk) disable iff (!core_rst_n) |cfg_we |-> cfg_set != active_set && !idle_busy)
     else $error("lane configuration written in a set in use");
-  assert property (@(posedge clk) disable iff (!core_rst_n) |cfg_we |=> !commit)
+  assert property (@(posedge clk) disable iff (!core_rst_n) |cfg_we |=> $stable(active_set))
     else $error("commit in the cycle after a lane configuration write");
   assert property (@(posedge clk) disable iff (!core_rst_n) $onehot0(cfg_we))
     else $error("configuration written in two lanes at once");
@@ -171,7 +169,6 @@ module ordesa_mce
     .pose_in_valid(pose_in_valid),
     .pose_in_ready(pose_in_ready),
     .accept(accept),
-    .commit(commit),
     .active_set(active_set),
     .idle_busy(idle_busy),
     .residue(residue),
@@ -255,7 +252,6 @@ module ordesa_mce
       .residue(residue),
       .engine_empty(lane_empty[h]),
       .set_by_age(lane_sets[h]),
-      .commit(commit),
       .active_set(active_set),
       .cfg_we(cfg_we[h]),
       .cfg_set(cfg_set),

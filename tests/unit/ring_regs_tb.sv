@@ -47,7 +47,6 @@ module ring_regs_tb;
   logic [2:0] rsp_status;
   logic [63:0] rsp_rdata;
   logic idle_busy = 1'b0;
-  logic commit;
   logic active_set;
   logic [1:0][3:0][31:0] plate_x0;
   logic [1:0][3:0][31:0] plate_y0;
@@ -124,7 +123,6 @@ module ring_regs_tb;
     .rsp_status(rsp_status),
     .rsp_rdata(rsp_rdata),
     .idle_busy(idle_busy),
-    .commit(commit),
     .active_set(active_set),
     .plate_x0(plate_x0),
     .plate_y0(plate_y0),
