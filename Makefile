@@ -25,7 +25,7 @@ SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/synth.tcl flow/outline.tcl c
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl \
 	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/regions.tcl flow/region_check.tcl flow/pdn.tcl flow/grid_check.tcl \
 	flow/scan_replace.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan flow/backend.mk flow/global_place_pre.tcl flow/global_place.tcl flow/scan_enable_tree.tcl flow/place.tcl flow/check.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan flow/backend.mk flow/global_place_pre.tcl flow/global_place.tcl flow/scan_enable_tree.tcl flow/place.tcl flow/buffer_trees.tcl flow/check.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl

@@ -1,3 +1,13 @@
+# deep buffer trees rebuilt on the final placement
+source [file join [file dirname [info script]] buffer_trees.tcl]
+if {[remove_deep_buffer_trees 8]} {
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 # buffers from placement on the supply nets
 global_connect
 
