@@ -5,7 +5,7 @@ SHELL := /bin/bash
 # Synthesis through placement run on FRONT_CORES, the clock tree and routing
 # on BACK_CORES, and each stage's hash holds its own count.
 FRONT_CORES := 4
-BACK_CORES ?= 12
+BACK_CORES ?= 6
 export TMPDIR := /tmp
 
 FLOW_BUILD := $(CURDIR)/build/flow

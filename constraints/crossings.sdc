@@ -17,5 +17,6 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_input_delay {*}$core_outside 0.0 [get_ports {rst_n test_mode}]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 set async_inputs [get_ports {rst_n ring_rst_n test_mode}]
-set_max_delay -ignore_clock_latency $crossing_bound -from $async_inputs
+set async_bound [expr {[info exists reset_bound] ? $reset_bound : $crossing_bound}]
+set_max_delay -ignore_clock_latency $async_bound -from $async_inputs
 set_false_path -hold -from $async_inputs
