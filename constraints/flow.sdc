@@ -9,12 +9,6 @@ source /opt/signoff/sdc.tcl
 source constraints/pose.sdc
 source constraints/ring.sdc
 source constraints/scan.sdc
-# The resets reach every register from their pins only in shift, through
-# test_mode, and shift bounds them by its 40 ns period. Bounded by the core
-# period here, those paths missed by 2.3 ns after the tree and took most of
-# the setup repair's effort, though no mode times them so, so the flow gives
-# them the shift bound.
-set reset_bound 40.0
 source constraints/crossings.sdc
 source constraints/config.sdc
 

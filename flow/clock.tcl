@@ -92,7 +92,15 @@ detailed_placement
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before timing repair.
+# The resets reach every register from their pins only in shift, through
+# test_mode, where the 40 ns period bounds them. Bounded by the core period
+# here, those paths missed by 2.3 ns after the tree and took most of the
+# setup repair's effort, though no sign-off mode times them so, so the repair
+# and the later stages give them the shift bound. Global placement keeps the
+# core period: with the shift bound its timing-driven buffering stopped on a
+# lane register (RSZ-2008, wire step options empty).
 set ::clock_tree_built 1
+set reset_bound 40.0
 source $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 
