@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. A second review of the plan later added five cases (C1 to C5), the design work itself found rows D1 to D5, an independent review of the carry-save change to the multiply-add units, worked from the requirements, the specification and the change, gave rows M1 to M9, and a review of the closure plan after the second layout, worked from the requirements, the plan, the flow scripts, the run records and the placement picture, gave rows U1 to U3 (its fourth finding, on the planned size, was not adopted, for the reason the specification's size section gives). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=...``); checks of the flow and sign-off are named by their script or check.
+The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. A second review of the plan later added five cases (C1 to C5), the design work itself found rows D1 to D5, an independent review of the carry-save change to the multiply-add units, worked from the requirements, the specification and the change, gave rows M1 to M9, a review of the closure plan after the second layout, worked from the requirements, the plan, the flow scripts, the run records and the placement picture, gave rows U1 to U3 (its fourth finding, on the planned size, was not adopted, for the reason the specification's size section gives), and a review of the closure plan after the placement by unit gave rows V1 to V3. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs (``test=...``); checks of the flow and sign-off are named by their script or check.
 
 .. list-table::
    :header-rows: 1
@@ -192,4 +192,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Each region is sized from its cells with scan flip-flops at the placement density of 0.60 and ends 30 um short of the SRAM halos.
      - flow/region_check.tcl before global placement, seen to fail on the quarter-core regions (tests/unit/region_check.sh), and the SRAM output capacitance in the sign-off run
-
+   * - V1
+     - ``engine_empty`` and ``set_by_age`` cannot be taken a cycle ahead: the accepting cycle decides both from ``pose_in_valid``. Registered in the lanes they would put the lanes a cycle behind the scheduler for a pose that meets an empty engine, or make the first iteration 19 cycles; fed from the scheduler's next-state logic they would put ``pose_in_valid`` into registers up to 1.4 mm away.
+     - high
+     - They stay scheduler registers, one copy for each lane. Each lane forms its control words for the free-running and the held residue from its own registers, and the two signals only select one at the register inputs. Their paths form the path group ``broadcast``.
+     - the bench's exact latency and iteration checks (tests/unit/bench_bounds.sh), the ``switch`` run's poses at an empty engine and in the cycle after it empties, and the ``broadcast`` WNS of every run row
+   * - V2
+     - The added boundary registers widen each lane region by several um, and lane 3 already ended 20 um short of the region script's east limit, so the floorplan stage would stop (FLW-1001).
+     - high
+     - The register block sends each lane its own strobe and a 5-bit field number, the channels narrow from 30 to 24 um, and the regions are derived again from the changed netlist.
+     - the floorplan's region lines (lane 3 ends at 4,925.76 um) and the CI flow through global placement
+   * - V3
+     - ``u_regs.active_set`` might be among the paths from the register block into lanes 2 and 3 that missed after the tree; registered in each lane alone, a pose accepted in the cycle after a commit would take the old set's head offsets.
+     - medium
+     - Read after the tree of flow 102aa62: no path from ``u_regs.active_set`` missed (worst +0.855 ns), so the active set stays one register that every unit reads in the same cycle.
+     - the ``switch`` run's pose accepted in the cycle after a commit, checked against the model with the new set, and the unit path report after each tree (``make unit-paths``)
