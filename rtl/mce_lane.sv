@@ -12,6 +12,7 @@ module mce_lane
   input  logic [RESIDUE_BITS-1:0]         residue,
   input  logic                            engine_empty,
   input  logic [AGES-1:0]                 set_by_age,
+  input  logic [AGES-1:0]                 valid_by_age,
   input  logic                            active_set,
 
   // configuration write port
@@ -345,8 +346,14 @@ module mce_lane
     bcast_oy <= next_oy;
   end
 
+  // The scheduler's poses by age serve only this assertion. An age without
+  // a pose keeps the set bit of an earlier one, whose set may be written.
+  logic bcast_valid;
+
   always_ff @(posedge clk) begin
-    if (rst_n && fire[ST_BUPD]) begin
+    bcast_valid <= engine_empty ? set_of(STAGE_AGE[ST_BUPD][HELD_RESIDUE], 1'b0, valid_by_age)
+                                : set_of(STAGE_AGE[ST_BUPD][free_residue], free_wrap, valid_by_age);
+    if (rst_n && fire[ST_BUPD] && bcast_valid) begin
       assert (bcast_ox == cfg_ox[bcast_set] && bcast_oy == cfg_oy[bcast_set])
         else $error("lane %0d head offsets changed before their broadcast", LANE);
     end

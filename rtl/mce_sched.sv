@@ -16,6 +16,7 @@ module mce_sched
   output logic [RESIDUE_BITS-1:0] residue,
   output logic [3:0]              lane_empty,
   output logic [3:0][AGES-1:0]    lane_sets,
+  output logic [AGES-1:0]         valid_by_age,
 
   // stages that serve a pose in this cycle
   output logic                    slot1,
@@ -48,7 +49,6 @@ module mce_sched
   localparam logic [2:0] SLOTS = 3'(AGES);
 
   // poses in flight by age
-  logic [AGES-1:0] valid_by_age;
   logic [AGES-1:0] set_by_age;
   logic [AGES-1:0][2:0] slot_by_age;
   logic [2:0]      next_slot;

@@ -145,6 +145,7 @@ module ordesa_mce
   logic [RESIDUE_BITS-1:0] residue;
   logic [3:0]              lane_empty;
   logic [3:0][AGES-1:0]    lane_sets;
+  logic [AGES-1:0]         valid_by_age;
   logic                    slot1;
   logic                    slot2;
   logic                    lookup_valid;
@@ -174,6 +175,7 @@ module ordesa_mce
     .residue(residue),
     .lane_empty(lane_empty),
     .lane_sets(lane_sets),
+    .valid_by_age(valid_by_age),
     .slot1(slot1),
     .slot2(slot2),
     .lookup_valid(lookup_valid),
@@ -252,6 +254,7 @@ module ordesa_mce
       .residue(residue),
       .engine_empty(lane_empty[h]),
       .set_by_age(lane_sets[h]),
+      .valid_by_age(valid_by_age),
       .active_set(active_set),
       .cfg_we(cfg_we[h]),
       .cfg_set(cfg_set),
