@@ -51,6 +51,8 @@ module mce_xbar (
   for (genvar p = 0; p < 4; p++) begin : g_plate
     logic [63:0] map_data;
 
+    // kept, or synthesis merges the four equal copies into one
+    (* keep *)
     always_ff @(posedge clk) begin
       map_data <= map_wdata;
     end
