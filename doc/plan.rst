@@ -660,12 +660,12 @@ The plan first estimated about 32,000 cells. The design holds over three times t
    * - total
      - 81,110
 
-The flow's synthesis of the frozen RTL (commit 2522a49; flow/config.mk, with ABC in one delay-oriented mapping pass and each adder mapped on its own through flow/synth.tcl) gives 107,016 cells without buffers and ties, with 15,083 flip-flops, and 1.746 mm2 of standard cells without ABC's buffers. The flow now maps each unit instance of the top apart as well and flattens it afterwards, so that every cell is named under its unit, and keeps the operand select flops of different consumers apart. Its synthesis of the same RTL (commit 5798986, runs/synthesis.rst) gives 108,238 logic cells and 8 SRAMs, 15,199 flip-flops and 1.763 mm2 of standard cells, 46.4% of the frozen core with the SRAMs, and scripts/check_units finds no logic cell without a unit. The 150 adders hold 22,716 of those cells. The eight SRAMs take 0.745 mm2. The planned size is corrected to 110,000 cells, which covers the frozen count, and the sign-off's size bar is 1.5 times that, 165,000 cells. The RTL frozen again at commit 81c9647 adds the lanes' write registers and copies of the active set, the scheduler's copies of the engine state and its map request register, and the crossbar's map access registers: its synthesis gives 108,959 logic cells and 8 SRAMs (108,967 against the bar of 165,000), 15,474 flip-flops and 1.782 mm2 of standard cells, 46.8% of the frozen core with the SRAMs. ``LANE_MULTIPLIERS`` stays at 4, the only value with a schedule, and nothing is cut or added to move the count.
+The flow's synthesis of the frozen RTL (commit 2522a49; flow/config.mk, with ABC in one delay-oriented mapping pass and each adder mapped on its own through flow/synth.tcl) gives 107,016 cells without buffers and ties, with 15,083 flip-flops, and 1.746 mm2 of standard cells without ABC's buffers. The flow now maps each unit instance of the top apart as well and flattens it afterwards, so that every cell is named under its unit, and keeps the operand select flops of different consumers apart. Its synthesis of the same RTL (commit 5798986, runs/synthesis.rst) gives 108,238 logic cells and 8 SRAMs, 15,199 flip-flops and 1.763 mm2 of standard cells, 46.4% of the frozen core with the SRAMs, and scripts/check_units finds no logic cell without a unit. The 150 adders hold 22,716 of those cells. The eight SRAMs take 0.745 mm2. The planned size is corrected to 110,000 cells, which covers the frozen count, and the sign-off's size bar is 1.5 times that, 165,000 cells. The RTL frozen again (see RTL freeze) adds the lanes' write registers, the scheduler's copies of the engine state for each lane and its map request register, and the crossbar's map access registers with a write data register for each plate: its synthesis gives 109,236 logic cells and 8 SRAMs (109,244 against the bar of 165,000), 15,660 flip-flops and 1.791 mm2 of standard cells, 46.9% of the frozen core with the SRAMs. ``LANE_MULTIPLIERS`` stays at 4, the only value with a schedule, and nothing is cut or added to move the count.
 
 RTL freeze
 ----------
 
-The RTL was first frozen at commit 2522a49. It was reopened once, for the timing after the clock tree of the placement by unit (flow of commit 102aa62), where configuration writes from the register block and the scheduler's broadcast crossed the strip in one cycle and missed by 0.978 ns. The changes of the section Configuration writes and commit, and nothing else, were made, and the RTL is frozen again at commit 81c9647. Every later change to rtl/ names its reason (a report, a review row or a failing test) in its commit.
+The RTL was first frozen at commit 2522a49. It was reopened once, for the timing after the clock tree of the placement by unit (flow of commit 102aa62), where configuration writes from the register block and the scheduler's broadcast crossed the strip in one cycle and missed by 0.978 ns. The changes of the section Configuration writes and commit, and nothing else, were made, and the RTL is frozen again at commit 73cd815. The record of the closure (runs/closure.rst) gives the three forms that the change took on the way: kept pick modules, which stopped constant propagation, a copy of the active set in every unit, which the timing did not call for, and one crossbar register for the map write data. Every later change to rtl/ names its reason (a report, a review row or a failing test) in its commit.
 
 Floorplan
 ---------
