@@ -2,6 +2,8 @@ module ordesa_mce_tb;
   import ordesa_mce_tb_pkg::*;
 
   localparam int ITERATING_PASSES = 3;
+  localparam int BUILT_MULTIPLIERS = 4;
+  localparam int BUILT_LATENCY = 75;
   localparam int RING_RESPONSE = 24;
   localparam int RING_TIMEOUT = 64;
   localparam real RING_PERIOD_NS = 40.0;
@@ -112,6 +114,7 @@ module ordesa_mce_tb;
   logic ring_rst_n = 1'b1;
   real clk_period = NOMINAL_CLK_NS;
   real ring_phase = 0.0;
+  real clk_delay = 0.0;
   longint cycle = 0;
   longint ring_cycle = 0;
 
@@ -547,7 +550,22 @@ module ordesa_mce_tb;
   longint last_accept_set [2];
   longint last_due_unknown = NEVER;
   bit commit_window = 1'b0;
+  bit accept_in_window = 1'b0;
   bit map_second_table = 1'b0;
+
+  // request probe in the register block, compiled only with tb/ordesa_mce_tb_request_probe.sv
+  bit request_probe = 1'b0;
+  longint arrival_cycle = NEVER;
+  longint execute_cycle = NEVER;
+  logic [1:0] execute_command = '0;
+  logic [15:0] execute_address = '0;
+  int execute_delay = -1;
+  bit ack_pending = 1'b0;
+  longint ack_checks = 0;
+
+  // cycles from a commit's execution to the first pose of the new set, and from execution to ack
+  int commit_delay = 2;
+  int ack_delay = 3;
 
   initial begin
     for (int i = 0; i < MAP_WORDS; i++) begin
@@ -604,6 +622,14 @@ module ordesa_mce_tb;
   bit next_ready = 1'b0;
   logic [7:0] random_tag = '0;
 
+  // an expectation that the next accepted pose takes in place of its set's
+  bit forced_pending = 1'b0;
+  logic [191:0] forced_first = '0;
+  logic [191:0] forced_second = '0;
+  int forced_check = CHECK_EXACT;
+  int forced_off = 0;
+  int forced_third = 0;
+
   flight_t flight [$];
   int core_phase = PHASE_OFF;
   bit pose_judging = 1'b0;
@@ -621,6 +647,11 @@ module ordesa_mce_tb;
   longint accepted = 0;
   longint dropped = 0;
   longint outputs_checked = 0;
+
+  // the last output judged: its cycle, acceptance and which expectation it matched (0 neither, 1 first, 2 second)
+  longint output_cycle = NEVER;
+  longint output_accept = NEVER;
+  int output_match = 0;
   longint first_accept_cycle = 0;
   longint last_accept_cycle = 0;
   longint stream_accepts = 0;
@@ -710,6 +741,7 @@ module ordesa_mce_tb;
 
     accepted++;
     last_accept = cycle;
+    accept_in_window = commit_window;
     if (core_phase != PHASE_RUN) begin
       dropped++;
       return;
@@ -754,6 +786,16 @@ module ordesa_mce_tb;
     end else begin
       last_due_set[active_set] = entry.due;
       last_accept_set[active_set] = cycle;
+    end
+    if (forced_pending) begin
+      entry.first = forced_first;
+      entry.second = forced_second;
+      entry.check = forced_check;
+      entry.identity = 1'b0;
+      off = forced_off;
+      third = forced_third;
+      known = 1'b1;
+      forced_pending = 1'b0;
     end
     flight.push_back(entry);
     last_due = entry.due;
@@ -853,6 +895,9 @@ module ordesa_mce_tb;
         end
         matches_first = pose_out_data === entry.first;
         matches_second = pose_out_data === entry.second;
+        output_cycle = cycle;
+        output_accept = entry.accept;
+        output_match = matches_first ? 1 : (matches_second ? 2 : 0);
         case (entry.check)
           CHECK_EXACT: begin
             if (!matches_first) begin
@@ -908,6 +953,9 @@ module ordesa_mce_tb;
     longint shift;
     latency = measured;
     note($sformatf("outputs come %0d cycles after acceptance (bound %0d)", latency, latency_bound));
+    if (lane_multipliers == BUILT_MULTIPLIERS && latency != BUILT_LATENCY) begin
+      fail($sformatf("outputs come %0d cycles after acceptance, the built configuration's latency is %0d", latency, BUILT_LATENCY));
+    end
     shift = longint'(latency_bound) - latency;
     foreach (flight[i]) begin
       flight[i].due -= shift;
@@ -1046,6 +1094,8 @@ module ordesa_mce_tb;
   longint request_first_cycle = 0;
   longint request_last_cycle = 0;
   longint request_core_first = 0;
+  longint request_core_last = 0;
+  event request_sent;
   bit request_active = 1'b0;
   bit ring_lenient = 1'b0;
   int ring_reset_edges = 0;
@@ -1101,6 +1151,8 @@ module ordesa_mce_tb;
       ring_in_data <= bytes[i];
       request_last_cycle = ring_cycle;
     end
+    request_core_last = cycle;
+    ->request_sent;
     @(negedge ring_clk);
     ring_in_valid <= 1'b0;
     ring_in_data <= 8'(random32());
@@ -1725,6 +1777,7 @@ module ordesa_mce_tb;
     third_sticky = 0;
     crs_state = 1;
     pass_clean = 1'b0;
+    ack_pending = 1'b0;
   endfunction
 
   function automatic void core_reset_rise();
@@ -1782,11 +1835,17 @@ module ordesa_mce_tb;
     reset_pulse(kind, length_ns);
   endtask
 
-  // power-up reset
+  // power-up reset, once in a run of several tests
+  bit started = 1'b0;
+
   task automatic start_run();
     logic [7:0] value;
     logic [7:0] outcome;
 
+    if (started) begin
+      return;
+    end
+    started = 1'b1;
     #(real'(random_range(1000, 30000)) / 1000.0);
     core_reset_fall();
     ring_reset_fall();
@@ -2768,6 +2827,690 @@ module ordesa_mce_tb;
     test_mode = 1'b0;
   endtask
 
+  // pose placement at a chosen cycle, called just after a falling edge of clk
+  task automatic place_pose(input longint target, input string what);
+    if (cycle >= target) begin
+      fail($sformatf("%s: cycle %0d has passed", what, target));
+      return;
+    end
+    while (cycle < target - 1) begin
+      step_clk(1);
+    end
+    poses_left = 1;
+    single_pending = 1'b1;
+    drive_mode = DRIVE_SINGLE;
+    step_clk(1);
+    if (single_pending) begin
+      fail($sformatf("%s: pose_in_ready low in cycle %0d", what, target));
+      while (single_pending) begin
+        step_clk(1);
+      end
+    end
+    drive_mode = DRIVE_IDLE;
+  endtask
+
+  // returns just after the falling edge of the cycle in which the pose is due
+  task automatic await_output(input longint accept_cycle);
+    while (cycle < accept_cycle + pose_latency()) begin
+      step_clk(1);
+    end
+    if (output_accept != accept_cycle) begin
+      output_match = 0;
+    end
+  endtask
+
+  // core clock at a period that divides the ring clock's, its rising edges a fixed time after the ring clock's
+  task automatic lock_clock(input real period, input real offset);
+    real ring_edge;
+    real shift;
+    set_clock(period);
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    @(posedge clk);
+    shift = offset - ($realtime - ring_edge);
+    while (shift < 0.0) begin
+      shift += period;
+    end
+    while (shift >= period) begin
+      shift -= period;
+    end
+    clk_delay = shift;
+    step_clk(2);
+  endtask
+
+  function automatic void request_probe_present();
+    request_probe = 1'b1;
+  endfunction
+
+  // the first cycle in which the core's first synchroniser stage holds req
+  function automatic void request_arrived();
+    arrival_cycle = cycle;
+  endfunction
+
+  function automatic void request_executed(logic [1:0] command, logic [15:0] address);
+    execute_cycle = cycle;
+    execute_command = command;
+    execute_address = address;
+    if (arrival_cycle != NEVER && cycle - arrival_cycle < 8) begin
+      execute_delay = int'(cycle - arrival_cycle);
+    end
+    ack_pending = !(address < MAP_WORDS && (command == 2'd1 || command == 2'd2));
+  endfunction
+
+  function automatic void request_acknowledged();
+    if (!ack_pending || core_phase != PHASE_RUN) begin
+      return;
+    end
+    ack_pending = 1'b0;
+    ack_checks++;
+    if (cycle - execute_cycle != ack_delay) begin
+      fail($sformatf("ack rose %0d cycles after the register block executed command %0d at 0x%04h in cycle %0d, expected %0d",
+                     cycle - execute_cycle, execute_command, execute_address, execute_cycle, ack_delay));
+    end
+  endfunction
+
+  // commit switch
+  localparam int SWITCH_POSES = 8;
+  localparam int AFTER_REPLY = 0;
+  localparam int USED_NONE = 0;
+  localparam int USED_OLD = 1;
+  localparam int USED_NEW = 2;
+
+  longint switch_reference = 0;
+  longint switch_execute = NEVER;
+  longint switch_accept = NEVER;
+  int switch_trials = 0;
+  int switch_exact = 0;
+  int switch_refusals = 0;
+
+  function automatic logic [63:0] config_value(int content, int index);
+    return content == CONTENT_FIRST ? config_first[index] : config_second[index];
+  endfunction
+
+  // a value of the register's width that differs from the given one
+  function automatic logic [63:0] other_value(int index, logic [63:0] value);
+    logic [63:0] mask;
+    mask = (64'd1 << config_width(config_address(index))) - 64'd1;
+    return value ^ ((random64() & mask) | 64'd1);
+  endfunction
+
+  // A lane field of the idle set holds another value until the write just before the commit, and one pose is
+  // accepted offset cycles after the commit's last byte (or after its reply), so that it must match one set
+  // bit for bit. A write to the set just left follows, at once or after a STATUS read, and is refused while
+  // the pose still uses that set.
+  task automatic switch_trial(input int offset, output int used);
+    int idle;
+    int old_content;
+    int new_content;
+    int field;
+    int other;
+    int expected;
+    bit status_first;
+    bit in_window;
+    logic [63:0] value;
+    logic [63:0] old_value;
+    logic [7:0] outcome;
+    logic [7:0] refusal;
+    logic [7:0] status_value;
+    longint accept_cycle;
+    longint executed;
+    longint write_first;
+    longint write_reply;
+
+    switch_trials++;
+    idle = 1 - active_set;
+    old_content = set_content[active_set];
+    new_content = set_content[idle];
+    field = random_range(0, 75);
+    value = config_value(new_content, field);
+    set_content[idle] = CONTENT_MIXED;
+    reg_write(config_address(field), other_value(field, value), outcome);
+    reg_write(config_address(field), value, outcome);
+    if (outcome == DONE) begin
+      set_content[idle] = new_content;
+    end
+
+    case_index = random_range(0, case_count - 1);
+    pose_source = SOURCE_CASE;
+    next_ready = 1'b0;
+    execute_cycle = NEVER;
+    fork
+      commit_expecting(DONE);
+      begin
+        @(request_sent);
+        step_clk(1);
+        switch_reference = cycle;
+        if (offset != AFTER_REPLY) begin
+          place_pose(switch_reference + offset, "a pose at the commit");
+        end
+      end
+    join
+    executed = execute_command == 2'd3 ? execute_cycle : NEVER;
+    switch_execute = executed;
+    if (offset == AFTER_REPLY) begin
+      step_clk(1);
+      place_pose(cycle + 1, "a pose after the commit's reply");
+    end
+    accept_cycle = last_accept;
+    switch_accept = accept_cycle;
+    in_window = accept_in_window;
+
+    // the next request at once: a STATUS read or a write to the set just left
+    status_first = switch_trials % 2 == 0;
+    if (status_first) begin
+      read_status(status_value, outcome);
+    end
+    other = random_range(0, 75);
+    old_value = config_value(old_content, other);
+    reg_write(config_address(other), other_value(other, old_value), refusal);
+    write_first = op_transfer.core_first;
+    write_reply = op_transfer.core_reply;
+    if (!status_first) begin
+      read_status(status_value, outcome);
+    end
+
+    await_output(accept_cycle);
+    used = output_match;
+    if (!in_window && used == 1) begin
+      used = USED_NEW;
+    end else if (!in_window) begin
+      used = USED_NONE;
+    end
+    if (used == USED_NONE) begin
+      fail($sformatf("the pose accepted %0d cycles after the commit's last byte (cycle %0d) matches neither set: the write to 0x%04h before the commit did not take, or the units switched apart",
+                     accept_cycle - switch_reference, accept_cycle, config_address(field)));
+    end
+
+    // the cycle of the switch, against the probed execution of the commit
+    if (request_probe && executed == NEVER) begin
+      fail("the request probe saw no commit");
+    end else if (request_probe && used != USED_NONE) begin
+      switch_exact++;
+      expected = accept_cycle >= executed + commit_delay ? USED_NEW : USED_OLD;
+      if (used != expected) begin
+        fail($sformatf("the pose accepted in cycle E%s%0d of the commit used the %s set, the new set takes poses from cycle E+%0d",
+                       accept_cycle < executed ? "-" : "+", accept_cycle < executed ? executed - accept_cycle : accept_cycle - executed,
+                       used == USED_NEW ? "new" : "old", commit_delay));
+      end
+    end
+    if (trace) begin
+      $display("TRACE switch trial %0d: offset %0d, accepted in cycle %0d, commit executed in cycle %0d, set %0d, write %s",
+               switch_trials, accept_cycle - switch_reference, accept_cycle, executed, used, outcome_name(refusal));
+    end
+
+    // the write is refused exactly while a pose uses its set
+    if (used == USED_OLD && accept_cycle + pose_latency() > write_reply && refusal != REFUSED) begin
+      fail($sformatf("a write to the set that the pose accepted in cycle %0d still used was %s", accept_cycle, outcome_name(refusal)));
+    end
+    if ((used == USED_NEW || (used == USED_OLD && accept_cycle + pose_latency() < write_first)) && refusal != DONE) begin
+      fail($sformatf("a write to the idle set with none of its poses in flight was %s", outcome_name(refusal)));
+    end
+    if (refusal == DONE) begin
+      set_content[1 - active_set] = CONTENT_MIXED;
+      reg_write(config_address(other), old_value, outcome);
+      if (outcome == DONE) begin
+        set_content[1 - active_set] = old_content;
+      end
+    end else if (refusal == REFUSED) begin
+      // the sets swapped back, so that a pose shows the refused field unchanged
+      switch_refusals++;
+      commit_expecting(DONE);
+      step_clk(1);
+      place_pose(cycle + 1, "a pose after the sets swapped back");
+      accept_cycle = last_accept;
+      await_output(accept_cycle);
+    end
+  endtask
+
+  // pose at an empty engine, and in the cycle after the engine becomes empty again
+  task automatic empty_engine_poses();
+    longint first;
+    longint expected;
+
+    expected = lane_multipliers == BUILT_MULTIPLIERS ? BUILT_LATENCY : pose_latency();
+    pose_source = SOURCE_CASE;
+    next_ready = 1'b0;
+    case_index = random_range(0, case_count - 1);
+    step_clk(random_range(1, 8));
+    place_pose(cycle + 1, "a pose offered to an empty engine");
+    for (int i = 0; i < 2; i++) begin
+      first = last_accept;
+      while (cycle < first + expected) begin
+        step_clk(1);
+      end
+      if (output_accept != first || output_cycle != first + expected) begin
+        fail($sformatf("the pose accepted by an empty engine in cycle %0d has no output in cycle %0d", first, first + expected));
+      end
+      if (i == 0) begin
+        place_pose(cycle + 1, "a pose offered in the cycle after the last output");
+      end
+    end
+  endtask
+
+  // each map write read back by the next request
+  task automatic read_after_write(input int count);
+    logic [15:0] address;
+    logic [63:0] data;
+    logic [7:0] outcome;
+    for (int i = 0; i < count; i++) begin
+      address = untouched_word();
+      reg_write(address, random64(), outcome);
+      reg_read(address, data, outcome);
+    end
+  endtask
+
+  task automatic test_switch();
+    string folder;
+    logic [7:0] value;
+    logic [7:0] outcome;
+    real periods [3];
+    int offsets [$];
+    int offset;
+    int lower;
+    int upper;
+    int middle;
+    int used;
+    int probed;
+
+    folder = "tests/cases/commit/";
+    read_poses({folder, "poses.hex"});
+    read_table({folder, "expected_a.hex"}, 0);
+    read_table({folder, "expected_b.hex"}, 1);
+    read_map({folder, "map.hex"}, 0);
+    read_config_file({folder, "config_a.hex"}, 0);
+    read_config_file({folder, "config_b.hex"}, 1);
+    read_counts({folder, "counts.hex"});
+    case_count = SWITCH_POSES;
+    start_run();
+    set_content[active_set] = CONTENT_MIXED;
+    clear_touched();
+    mark_touched(0);
+    mark_touched(1);
+    transfer_clock();
+    load_map(MAP_FIRST, 1'b1);
+    map_state = MAP_FIRST;
+    map_second_table = 1'b0;
+    load_config(CONTENT_FIRST, 1'b1);
+    commit_expecting(DONE);
+    load_config(CONTENT_SECOND, 1'b1);
+    nominal_clock();
+    empty_engine_poses();
+
+    // reads right after writes, with the core slowed, at the ring's rate, and at speed in a stream
+    periods = '{TRANSFER_CLK_NS, TRAFFIC_CLK_NS, run_period};
+    foreach (periods[p]) begin
+      set_clock(periods[p]);
+      if (p == 2) begin
+        start_stream(SOURCE_CASE, 64'h7FFF_FFFF, DRIVE_STREAM, 100);
+      end
+      read_after_write(3);
+    end
+    stop_poses();
+
+    // With the core clock a divisor of the ring clock's, the switch falls at the same offset in every
+    // trial. The first trial is in the cycle after the commit's last byte and the second after its reply,
+    // then with the probe at E+1 and E+2, then a search for the first offset of the new set.
+    periods[0] = 40.0;
+    periods[1] = 8.0;
+    for (int p = 0; p < 2; p++) begin
+      lock_clock(periods[p], 0.375 * periods[p]);
+      lower = 1;
+      upper = -1;
+      middle = -1;
+      probed = -1;
+      offsets.delete();
+      offsets.push_back(1);
+      offsets.push_back(AFTER_REPLY);
+      while (offsets.size() > 0) begin
+        offset = offsets.pop_front();
+        switch_trial(offset, used);
+        if (offset == 1 && used == USED_NEW) begin
+          fail("a pose accepted in the cycle after the commit's last byte used the new set");
+        end
+        if (offset == 1 && request_probe && switch_execute != NEVER) begin
+          probed = int'(switch_execute - switch_reference);
+        end
+        if (offset == AFTER_REPLY) begin
+          upper = int'(switch_accept - switch_reference);
+          if (probed >= 0) begin
+            offsets.push_back(probed + commit_delay - 1);
+            offsets.push_back(probed + commit_delay);
+          end
+        end
+        if (offset == middle && used == USED_OLD) begin
+          lower = middle;
+        end else if (offset == middle && used == USED_NEW) begin
+          upper = middle;
+        end else if (offset == middle) begin
+          break;
+        end
+        if (offsets.size() == 0 && upper - lower > 1) begin
+          middle = (lower + upper) / 2;
+          offsets.push_back(middle);
+        end
+      end
+      note($sformatf("at %0.3f ns the first pose of the new set is accepted %0d cycles after the commit's last byte", periods[p], upper));
+    end
+    set_clock(run_period);
+    stop_poses();
+    read_status(value, outcome);
+    check_counters();
+    note($sformatf("%0d switch trials, %0d checked against the probed commit cycle, %0d writes refused",
+                   switch_trials, switch_exact, switch_refusals));
+    if (request_probe) begin
+      $display("FIGURE switch_exact_trials %0d", switch_exact);
+    end
+  endtask
+
+  // lane writes caught by a reset
+  // Poses stand on a node of plate 0, where the correction is the node's value, and every register but
+  // HEAD_OX and SOLVE6 keeps its reset value, so that the bench can compute the output from the solve
+  // coefficients that it wrote since the last core reset.
+  localparam logic [63:0] FAR_OFFSET = 64'hC000_0000;
+  localparam int NODES = 4;
+
+  logic signed [15:0] lane_solve [2][4][6][2];
+  bit lanes_apart [2];
+  int node_address [NODES];
+  int reset_trials = 0;
+  bit reset_covered [2][64];
+
+  function automatic void clear_lane_model();
+    for (int set = 0; set < 2; set++) begin
+      lanes_apart[set] = 1'b0;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int row = 0; row < 6; row++) begin
+          lane_solve[set][lane][row][0] = '0;
+          lane_solve[set][lane][row][1] = '0;
+        end
+      end
+    end
+  endfunction
+
+  // the solve's rounding to a partial, ties away from zero, in its 17 bits
+  function automatic longint lane_partial(longint product);
+    longint part;
+    part = product >= 0 ? (product + 32768) >>> 16 : -((32768 - product) >>> 16);
+    if (part > 65535) begin
+      part = 65535;
+    end else if (part < -65536) begin
+      part = -65536;
+    end
+    return part;
+  endfunction
+
+  // the first two lanes on plate 0 are served, lanes 0 and 1 unless they are moved off the plates
+  function automatic logic [191:0] node_output(logic [191:0] pose, int set, logic [63:0] word);
+    logic [191:0] result;
+    longint sum;
+    longint axis;
+    result = pose;
+    for (int row = 0; row < 6; row++) begin
+      sum = 0;
+      for (int lane = lanes_apart[set] ? 2 : 0; lane < (lanes_apart[set] ? 4 : 2); lane++) begin
+        sum += lane_partial(longint'(lane_solve[set][lane][row][0]) * longint'(signed'(word[15:0]))
+                            + longint'(lane_solve[set][lane][row][1]) * longint'(signed'(word[31:16])));
+      end
+      axis = longint'(signed'(pose[32 * row +: 32])) - sum;
+      if (axis > 64'sd2147483647) begin
+        axis = 64'sd2147483647;
+      end else if (axis < -64'sd2147483648) begin
+        axis = -64'sd2147483648;
+      end
+      result[32 * row +: 32] = 32'(axis);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [15:0] strong_value();
+    logic [15:0] value;
+    value = 16'h1000 + 16'(random32() % 32'h7000);
+    return random32() % 2 == 0 ? value : -value;
+  endfunction
+
+  function automatic logic [191:0] node_pose(int node);
+    logic [31:0] axes [4];
+    for (int i = 0; i < 4; i++) begin
+      axes[i] = 32'(signed'(random32()) >>> 4);
+    end
+    return {axes[3], axes[2], axes[1], axes[0], 32'(node_address[node] / 32) << 20, 32'(node_address[node] % 32) << 20};
+  endfunction
+
+  // one pose on a node, with either of two expected outputs; returns the one matched
+  task automatic node_trial(input logic [191:0] pose, input logic [191:0] first, input logic [191:0] second, input int set,
+                            output int match);
+    longint accept_cycle;
+    next_data = pose;
+    next_tag = random_tag;
+    random_tag++;
+    next_index = -1;
+    next_on_plate = 1'b1;
+    next_ready = 1'b1;
+    forced_first = first;
+    forced_second = second;
+    forced_check = first === second ? CHECK_EXACT : CHECK_EITHER;
+    forced_off = lanes_apart[set] ? 4 : 0;
+    forced_third = lanes_apart[set] ? 0 : 4;
+    forced_pending = 1'b1;
+    step_clk(1);
+    place_pose(cycle + 1, "a pose on a map node");
+    accept_cycle = last_accept;
+    await_output(accept_cycle);
+    match = output_match;
+  endtask
+
+  // lanes 0 and 1 on plate 0 with the others, or moved off every plate so that lanes 2 and 3 are served
+  task automatic arrange_lanes(input int set, input bit apart);
+    logic [7:0] outcome;
+    if (lanes_apart[set] == apart) begin
+      return;
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      reg_write(16'h1000 + 16'(32 * lane), apart ? FAR_OFFSET : 64'h0, outcome);
+      if (outcome != DONE) begin
+        fail($sformatf("HEAD_OX of lane %0d not written", lane));
+      end
+    end
+    lanes_apart[set] = apart;
+  endtask
+
+  // A write to one SOLVE6 field of the idle set, caught by a reset that starts offset cycles after its last
+  // byte, or with the probe, offset cycles after the request reaches the core.
+  task automatic lane_reset_trial(input int kind, input bit anchored, input int offset);
+    transfer_t transfer;
+    int set;
+    int lane;
+    int row;
+    int part;
+    int spot;
+    int match;
+    logic [15:0] address;
+    logic signed [15:0] previous;
+    logic signed [15:0] value;
+    logic [63:0] word;
+    logic [191:0] pose;
+    logic [191:0] kept;
+    logic [191:0] written;
+    logic [7:0] outcome;
+    logic [7:0] status_value;
+    longint fall_cycle;
+    bit full;
+    string what;
+
+    reset_trials++;
+    set = 1 - active_set;
+    lane = random_range(0, 3);
+    row = random_range(0, 5);
+    part = random_range(0, 1);
+    spot = random_range(0, NODES - 1);
+    word = map_model[node_address[spot]];
+    address = 16'h1000 + 16'(32 * lane) + (part == 1 ? 16'h0010 : 16'h0008) + 16'(row);
+    what = $sformatf("a write to 0x%04h caught by a %s reset %0d cycles after its %s", address,
+                     kind == RESET_CORE ? "core" : "ring", offset, anchored ? "arrival in the core" : "last byte");
+    previous = kind == RESET_CORE ? 16'sd0 : lane_solve[set][lane][row][part];
+    value = 16'(random32());
+    while (value - previous < 64 && previous - value < 64) begin
+      value = 16'(random32());
+    end
+    nominal_clock();
+    arrival_cycle = NEVER;
+    fall_cycle = NEVER;
+    ring_lenient = 1'b1;
+    fork
+      transact(0, WRITE, address, 64'(value), 0, 12, transfer);
+      begin
+        if (anchored) begin
+          wait (arrival_cycle != NEVER);
+        end else begin
+          @(request_sent);
+          step_clk(1);
+        end
+        step_clk(offset);
+        fall_cycle = cycle;
+        reset_pulse(kind, RESET_NS);
+        step_clk(LEAVE_CYCLES);
+        set_clock(TRANSFER_CLK_NS);
+      end
+    join
+    wait_ring(4);
+    ring_lenient = 1'b0;
+    if (received.size() != 0) begin
+      fail($sformatf("%s: a second packet%s", what, packet_text(received[0])));
+    end
+    received.delete();
+    node.seen.delete();
+
+    // the reply
+    full = transfer.got && transfer.length == 10;
+    if (full) begin
+      full = reply_well_formed(transfer, WRITE);
+    end
+    if (kind == RESET_CORE && !full) begin
+      fail($sformatf("%s: no complete reply", what));
+    end
+    if (transfer.got && transfer.length != 10 && (kind == RESET_CORE || transfer.bytes[0] !== 8'h80)) begin
+      fail($sformatf("%s: a reply cut to %0d bytes, header 0x%02h", what, transfer.length, transfer.bytes[0]));
+    end
+    outcome = full ? (transfer.status & OUTCOMES) : 8'h00;
+    if (full) begin
+      expect_outcome(transfer, kind == RESET_RING ? DONE : (DONE | DROPPED), what);
+    end
+
+    // the reset's start against the request's way into the core
+    if (request_probe && arrival_cycle != NEVER && fall_cycle - arrival_cycle >= -16 && fall_cycle - arrival_cycle < 48) begin
+      reset_covered[kind][fall_cycle - arrival_cycle + 16] = 1'b1;
+    end
+    if (trace) begin
+      $display("TRACE %s: reset in cycle %0d, request in the core from cycle %0d, reply %s", what, fall_cycle, arrival_cycle,
+               full ? outcome_name(outcome) : "none");
+    end
+
+    while (core_phase != PHASE_RUN) begin
+      step_clk(1);
+    end
+    read_status(status_value, outcome);
+    if (kind == RESET_CORE) begin
+      clear_lane_model();
+      set = 1 - active_set;
+    end
+
+    // After a core reset both sets hold their reset values, the active one now and the written one after
+    // the commit. After a ring reset the field holds its old value or the new one, whole.
+    for (int step = kind == RESET_CORE ? 0 : 1; step < 2; step++) begin
+      if (step == 1) begin
+        arrange_lanes(set, lane >= 2);
+        commit_expecting(DONE);
+      end
+      pose = node_pose(spot);
+      kept = node_output(pose, active_set, word);
+      lane_solve[set][lane][row][part] = value;
+      written = node_output(pose, active_set, word);
+      lane_solve[set][lane][row][part] = previous;
+      if (kind == RESET_CORE) begin
+        written = kept;
+      end
+      node_trial(pose, kept, written, active_set, match);
+    end
+    if (match == 2) begin
+      lane_solve[set][lane][row][part] = value;
+    end
+    if (match == 0) begin
+      fail($sformatf("%s: the field holds neither %0d nor %0d", what, previous, value));
+    end else if (kind == RESET_RING && full && outcome == DONE && match != 2) begin
+      fail($sformatf("%s: answered done, but the field kept %0d", what, previous));
+    end
+  endtask
+
+  // Each reset alone starts in every core cycle from before the request reaches the core until after its field
+  // is written. With the request probe, the bench checks that the starts cover every cycle of that path.
+  localparam int FIELD_DELAY = 3;
+  localparam int RESET_FIRST_OFFSET = 4;
+  localparam int RESET_LAST_OFFSET = 16;
+
+  task automatic test_reset_lane();
+    logic [7:0] value;
+    logic [7:0] outcome;
+    int path;
+    int missing;
+
+    start_run();
+    stop_poses();
+    reset_pulse_placed(RESET_CORE, RESET_NS);
+    wait_ring(4);
+    while (core_phase != PHASE_RUN) begin
+      step_clk(1);
+    end
+    clear_lane_model();
+    transfer_clock();
+    read_status(value, outcome);
+
+    // nodes of plate 0 with corrections of at least 2^12 in both maps
+    for (int i = 0; i < NODES; i++) begin
+      node_address[i] = 32 * random_range(0, 14) + random_range(0, 31);
+      reg_write(16'(node_address[i]), {strong_value(), strong_value(), strong_value(), strong_value()}, outcome);
+    end
+    // each reset after the last byte, then with the probe after the request's arrival in the core
+    for (int kind = RESET_CORE; kind <= RESET_RING; kind++) begin
+      for (int offset = RESET_FIRST_OFFSET; offset <= RESET_LAST_OFFSET + (request_probe ? execute_delay + FIELD_DELAY + 1 : 0); offset++) begin
+        lane_reset_trial(kind, offset > RESET_LAST_OFFSET, offset > RESET_LAST_OFFSET ? offset - RESET_LAST_OFFSET - 1 : offset);
+      end
+    end
+    nominal_clock();
+    stop_poses();
+
+    if (request_probe) begin
+      path = execute_delay + FIELD_DELAY;
+      for (int kind = RESET_CORE; kind <= RESET_RING; kind++) begin
+        missing = 0;
+        for (int relative = 0; relative <= path; relative++) begin
+          if (!reset_covered[kind][relative + 16]) begin
+            missing++;
+            fail($sformatf("no %s reset started in cycle %0d of the request's way from its arrival in the core to its field",
+                           kind == RESET_CORE ? "core" : "ring", relative));
+          end
+        end
+      end
+      $display("FIGURE reset_lane_path_cycles %0d", path + 1);
+    end
+    note($sformatf("%0d lane writes caught by resets", reset_trials));
+  endtask
+
+  // The newer tests run in a process of their own, which Verilator builds as a separate function, since
+  // the compile time of the main process grows much faster than its length.
+  string test_names [$];
+  string later_tests [$];
+  string test_pending = "";
+
+  always begin : later_process
+    wait (test_pending != "");
+    case (test_pending)
+      "switch": test_switch();
+      "reset_lane": test_reset_lane();
+      default: fail($sformatf("no test named %s", test_pending));
+    endcase
+    test_pending = "";
+  end
+
   // test selection and watchdog
   real watchdog_ns = 60_000_000.0;
 
@@ -2791,6 +3534,12 @@ module ordesa_mce_tb;
     if ($value$plusargs("iteration_bound=%d", iteration_bound)) begin
       note($sformatf("iteration bound %0d cycles", iteration_bound));
     end
+    if ($value$plusargs("commit_delay=%d", commit_delay)) begin
+      note($sformatf("new set from cycle E+%0d of a commit", commit_delay));
+    end
+    if ($value$plusargs("ack_delay=%d", ack_delay)) begin
+      note($sformatf("ack in cycle E+%0d of a request", ack_delay));
+    end
     if ($value$plusargs("watchdog_us=%f", period)) begin
       watchdog_ns = period * 1000.0;
     end
@@ -2804,6 +3553,10 @@ module ordesa_mce_tb;
     fork
       forever begin
         #(clk_period / 2.0);
+        if (clk_delay > 0.0) begin
+          #(clk_delay);
+          clk_delay = 0.0;
+        end
         clk = ~clk;
       end
       begin
@@ -2821,7 +3574,22 @@ module ordesa_mce_tb;
       end
     join_none
 
-    case (test_name)
+    // A run may name further tests after the first, separated by commas, which follow it after one power-up
+    // reset. The case stays outside any loop, since a loop around the main process's code multiplies its
+    // compile time.
+    begin
+      string name;
+      name = "";
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i < test_name.len() && test_name[i] != ",") begin
+          name = {name, string'(test_name[i])};
+        end else begin
+          test_names.push_back(name);
+          name = "";
+        end
+      end
+    end
+    case (test_names[0])
       "workload": test_workload();
       "isolated": test_isolated();
       "pairs": test_pairs();
@@ -2832,8 +3600,20 @@ module ordesa_mce_tb;
       "reset_read": test_reset_transfer(1'b0);
       "reset_map": test_reset_map();
       "reset_commit": test_reset_commit();
-      default: fail($sformatf("no test named %s", test_name));
+      default: begin
+        later_tests.push_back(test_names[0]);
+      end
     endcase
+    for (int i = 1; i < test_names.size(); i++) begin
+      later_tests.push_back(test_names[i]);
+    end
+    foreach (later_tests[i]) begin
+      if (started) begin
+        stop_poses();
+      end
+      test_pending = later_tests[i];
+      wait (test_pending == "");
+    end
 
     stop_poses();
     wait_ring(RING_TIMEOUT);
