@@ -68,9 +68,9 @@
       "+test=reset_write +seed=7",
       "+test=reset_read +seed=8",
       "+test=reset_map +seed=9",
-      "+test=reset_commit +seed=10",
+      "+test=reset_commit,switch +seed=10",
       "+test=reset +seed=11",
-      "+test=reset_write +seed=12"
+      "+test=reset_write,reset_lane +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
