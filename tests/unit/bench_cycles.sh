@@ -16,14 +16,17 @@ verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
   --top-module ordesa_mce_tb -Mdir "$out/obj" -o bench -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   "$sram" "$core" tests/unit/clock_gate_cell.sv $files > "$out/build.log" 2>&1 || { tail -30 "$out/build.log"; exit 1; }
 
+# A failed RTL assertion does not stop a run here, so that the bench's own checks are all made; it
+# still fails the test.
 run() {
   name=$1
   shift
-  "$out/obj/bench" +period_ns=7.518 "$@" > "$out/$name.log" 2>&1 || true
+  "$out/obj/bench" +period_ns=7.518 +verilator+error+limit+1000 "$@" > "$out/$name.log" 2>&1 || true
 }
 
 passes() {
   grep -q "^BENCH PASS" "$out/$1.log" || { grep "^ERROR" "$out/$1.log" | head -10; echo "bench_cycles FAIL: the $1 run fails"; exit 1; }
+  ! grep -q "%Error" "$out/$1.log" || { grep "%Error" "$out/$1.log" | head -5; echo "bench_cycles FAIL: an RTL assertion failed in the $1 run"; exit 1; }
 }
 
 fails_with() {
