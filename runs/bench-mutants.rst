@@ -167,9 +167,9 @@ Coverage and mutants on the closure RTL
      - 2.5
      - 2.2
    * - the other ten
-     - 27.0
-     - 28.3
-     - 26.8
+     - 26.6
+     - 27.4
+     - 26.9
    * - all twelve
      - 31.2
      - not complete
