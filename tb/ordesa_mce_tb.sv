@@ -564,7 +564,7 @@ module ordesa_mce_tb;
   longint ack_checks = 0;
 
   // cycles from a commit's execution to the first pose of the new set, and from execution to ack
-  int commit_delay = 2;
+  int commit_delay = 1;
   int ack_delay = 3;
 
   initial begin
@@ -3149,7 +3149,8 @@ module ordesa_mce_tb;
 
     // With the core clock a divisor of the ring clock's, the switch falls at the same offset in every
     // trial. The first trial is in the cycle after the commit's last byte and the second after its reply,
-    // then with the probe at E+1 and E+2, then a search for the first offset of the new set.
+    // then with the probe in the last cycle of the old set and the first of the new, then a search for the
+    // first offset of the new set.
     periods[0] = 40.0;
     periods[1] = 8.0;
     for (int p = 0; p < 2; p++) begin

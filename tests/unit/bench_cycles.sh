@@ -43,10 +43,10 @@ passes reset_lane
 grep -q "^FIGURE reset_lane_path_cycles [1-9]" "$out/reset_lane.log" || { echo "bench_cycles FAIL: the reset starts were not placed by the probe"; exit 1; }
 
 # one cycle early or late
-run commit_early +test=switch +seed=21 +commit_delay=1
-fails_with commit_early "the new set takes poses from cycle E+1"
-run commit_late +test=switch +seed=21 +commit_delay=3
-fails_with commit_late "the new set takes poses from cycle E+3"
+run commit_early +test=switch +seed=21 +commit_delay=0
+fails_with commit_early "the new set takes poses from cycle E+0"
+run commit_late +test=switch +seed=21 +commit_delay=2
+fails_with commit_late "the new set takes poses from cycle E+2"
 run ack_early +test=reset_lane +seed=22 +ack_delay=2
 fails_with ack_early "ack rose 3 cycles after"
 run ack_late +test=reset_lane +seed=22 +ack_delay=4
