@@ -88,33 +88,39 @@ A miter of mce_sched against a copy with mutant 23 or 3 (all outputs equal, slot
 Tests of the registered write path
 ----------------------------------
 
-The closure RTL (1d7ad97, 81c9647) registers lane writes at the register block and again at each lane, registers the commit once and gives every unit its own copy of the active set, and raises ``ack`` three cycles after a request outside the map is executed. Two tests cover what this can break, and each follows a short run, since the sign-off takes twelve runs at most:
+The closure RTL registers lane writes at the register block and again at each lane, and raises ``ack`` three cycles after a request outside the map is executed. Its second form (81c9647) also registered the commit once and gave every unit its own copy of the active set, so that the new set took poses from cycle E + 2 of the commit's execution; the third form (abfc41d) keeps one active-set register, and the specification now takes the new set from E + 1. Two tests cover what this can break, and each follows a short run, since the sign-off takes twelve runs at most:
 
 - switch (after reset_commit, seed 10) loads the commit case and checks a pose at an empty engine and one in the cycle after the last output, each in cycle 75 and bit-exact, then map words read back by the next request at 100, 40 and 7.518 ns. Each commit trial rewrites one lane field just before the commit and places one pose a chosen number of core cycles after the commit's last byte, which must match the old or the new set bit for bit. A STATUS read or a write to the set just left follows at once; the write must be refused while the pose uses that set, and a pose after the sets swap back shows the field unchanged. With the core clock at 40 and 8 ns, divisors of the ring clock's period, the switch falls at the same offset in every trial, and a search finds the pair of adjacent offsets on either side of it.
 - reset_lane (after reset_write, seed 12) catches a SOLVE6 write with each reset alone, at 160 ns, starting 4 to 16 core cycles after the request's last byte. Poses stand on a map node with only HEAD_OX and SOLVE6 set since the last core reset, so that the bench computes the output from the coefficients it wrote. After a core reset both sets must hold their reset values; after a ring reset the field must hold its old value or the new one, and the new one if the reply said done.
 
-The sign-off's bench may not reach into the design, so the cycle of execution, E, is taken only in tests/unit/bench_cycles.sh, which binds tb/ordesa_mce_tb_request_probe.sv into the register block. There every switch trial is timed against E (new set from E + 2), every ``ack`` outside the map must rise at E + 3, the commit trials include E + 1 and E + 2, and reset_lane adds a reset in each cycle from the request's arrival in the core to E + 3 and fails if one is missing. The test also runs the bench with each figure moved by one cycle and requires those runs to fail. The response bound stays at ``RING_RESPONSE`` = 24 ring cycles, which the specification keeps; the longest reply seen was 7.
+The sign-off's bench may not reach into the design, so the cycle of execution, E, is taken only in tests/unit/bench_cycles.sh, which binds tb/ordesa_mce_tb_request_probe.sv into the register block. There every switch trial is timed against E (new set from E + 1 as the specification now states, a figure that ``+commit_delay`` moves), every ``ack`` outside the map must rise at E + 3, the commit trials include the last cycle of the old set and the first of the new, and reset_lane adds a reset in each cycle from the request's arrival in the core to E + 3 and fails if one is missing. The test also runs the bench with each figure moved by one cycle and requires those runs to fail. The response bound stays at ``RING_RESPONSE`` = 24 ring cycles, which the specification keeps; the longest reply seen was 7.
 
 .. list-table:: Results
    :header-rows: 1
 
    * - Check
      - 29aba8a (before)
-     - 81c9647 (closure RTL, merged at ca9f3e5)
+     - 81c9647 (second form, at ca9f3e5)
+     - abfc41d (third form, at 5671f86)
    * - sign-off bench, twelve runs
      - 12 pass (at 56b27ad)
      - 11 pass; reset_commit,switch stops at a lane assertion
+     - 11 pass; the same
    * - bench_cycles, timed switch trials
-     - fail: new set at E + 1 (4 of 20 trials)
+     - new set at E + 1; failed against E + 2
      - 20 of 20 at E + 2
+     - 20 of 20 at E + 1
    * - bench_cycles, ``ack`` at E + 3
      - fail: ``ack`` at E + 1 on every request
+     - pass
      - pass
    * - bench_cycles, reset starts from arrival to E + 3
      - 6 of 6 cycles
      - 6 of 6 cycles
+     - 6 of 6 cycles
    * - bench_cycles, each figure one cycle off
      - not run
+     - all four runs fail as they must
      - all four runs fail as they must
 
 The run that fails on the closure RTL stops in the switch trials:
@@ -123,7 +129,7 @@ The run that fails on the closure RTL stops in the switch trials:
 
    [1304841000] %Error: mce_lane.sv:373: Assertion failed in ordesa_mce_tb.dut.g_lane[3].u_lane: lane 3 head offsets changed before their broadcast
 
-A write to lane 3's HEAD_OY in set 0 was executed in cycle 23252, with the only pose in flight at age 4 and of set 1 (``valid_by_age`` 0010000, ``set_by_age`` 0010000), so set 0 was idle and free, and the write was legal. In the next cycle the stage BUPD fired for an age that held no pose and whose ``set_by_age`` bit was still 0 from an earlier pose. The assertion compares the broadcast register with that set's offsets at every BUPD cycle, whether or not the age holds a pose, so it fails although no pose takes the value. The assertion at the same place fired on the RTL before the change as well (line 213, lane 0, with switch alone at seed 9). The function is unaffected: the mutant check's build, which leaves assertions out, passes the run, and bench_cycles, run past the assertion, passes every timed check. The assertion needs the age's valid bit; the bench is left as it is, and the run fails until the RTL changes.
+A write to lane 3's HEAD_OY in set 0 was executed in cycle 23252, with the only pose in flight at age 4 and of set 1 (``valid_by_age`` 0010000, ``set_by_age`` 0010000), so set 0 was idle and free, and the write was legal. In the next cycle the stage BUPD fired for an age that held no pose and whose ``set_by_age`` bit was still 0 from an earlier pose. The assertion compares the broadcast register with that set's offsets at every BUPD cycle, whether or not the age holds a pose, so it fails although no pose takes the value. The assertion at the same place fired on the RTL before the change as well (line 213, lane 0, with switch alone at seed 9), and fires on the third form at line 351 in the same run and cycle. The function is unaffected: the mutant check's build, which leaves assertions out, passes the run, and bench_cycles, run past the assertion, passes every timed check. The assertion needs the age's valid bit; the bench is left as it is, and the run fails until the RTL changes.
 
 Coverage and mutants on the closure RTL
 ---------------------------------------
