@@ -136,7 +136,7 @@ Coverage and mutants on the closure RTL
 
 ``signoff run signoff/ordesa_mce.toml --only coverage`` did not run at ca9f3e5: the check needs every run to pass, and reset_commit,switch stops at the lane assertion above, so there is no coverage figure for the closure RTL. It was not run again at 5671f86, where the same run fails.
 
-``--only mutants`` runs on a build without assertions, in which all twelve runs pass (30.9 s together in its baseline). At ca9f3e5 it catches 19 of 20 control mutants (bar 14) but only 24 of 30 over all modules (bar 26). At 5671f86 (the third form) it draws the same mutants over all modules, with the same six survivors (4 and 16 to 24 at lines 275, 616, 152 and 162), and catches 20 of 20 control mutants:
+``--only mutants`` runs on a build without assertions, in which all twelve runs pass (30.9 s together in its baseline). At ca9f3e5 it catches 19 of 20 control mutants (bar 14) but only 24 of 30 over all modules (bar 26). At 5671f86 (the third form) it draws the same mutants over all modules, with the same six survivors (4, 16, 23 and 24 now at lines 275, 616, 152 and 162), and catches 20 of 20 control mutants:
 
 .. list-table::
    :header-rows: 1
