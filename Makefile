@@ -20,7 +20,9 @@ ORFS_ANY := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS := $(ORFS_ANY) NUM_CORES=$(FRONT_CORES)
 ORFS_BACK := $(ORFS_ANY) NUM_CORES=$(BACK_CORES)
 
-DESIGN_FILES := $(or $(VERILOG_FILES),design.json $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + (d["inc"] or [])))' 2>/dev/null))
+# The RTL files by name and content; design.json's bench entries leave the
+# netlist as it is.
+DESIGN_FILES := $(or $(VERILOG_FILES),$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + (d["inc"] or [])))' 2>/dev/null))
 SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/synth.tcl flow/outline.tcl constraints/*.sdc
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl \
 	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/regions.tcl flow/region_check.tcl flow/pdn.tcl flow/grid_check.tcl \
@@ -220,7 +222,7 @@ ci-model:
 
 # unit tests that need only the sources; the others take a built database
 UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/check_units.sh tests/unit/rotation_wrap.sh tests/unit/ring_regs.sh \
-	tests/unit/bench_bounds.sh tests/unit/check_views.sh
+	tests/unit/bench_bounds.sh tests/unit/bench_cycles.sh tests/unit/check_views.sh
 
 ci-unit unit:
 	for test in $(UNIT_TESTS); do UNIT_DIR=$(CI_OUT)/unit bash $$test || { echo "$$test failed"; exit 1; }; done
