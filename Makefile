@@ -222,6 +222,14 @@ ci-model:
 UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/check_units.sh tests/unit/rotation_wrap.sh tests/unit/ring_regs.sh \
 	tests/unit/bench_bounds.sh tests/unit/check_views.sh
 
+# proofs that surviving mutants change no output, each also run on a changed
+# copy that must fail; some minutes, so outside CI
+FORMAL_TESTS := tests/unit/age_clamp.sh tests/unit/above_y_mask.sh tests/unit/idle_slot.sh
+
+.PHONY: formal
+formal:
+	for test in $(FORMAL_TESTS); do bash $$test || { echo "$$test failed"; exit 1; }; done
+
 ci-unit unit:
 	for test in $(UNIT_TESTS); do UNIT_DIR=$(CI_OUT)/unit bash $$test || { echo "$$test failed"; exit 1; }; done
 
