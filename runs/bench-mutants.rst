@@ -84,3 +84,40 @@ Mutant survivors
      - Both forms return 0 for an index of 0 and the index itself above it, so the function is the same for every input.
 
 A miter of mce_sched against a copy with mutant 23 or 3 (all outputs equal, slot1 allowed to differ only with lookup_valid and map_grant low), proved with sby on the module alone from a start of zeros, did not finish with ``abc pdr`` in 6 minutes nor with ``abc scorr; pdr`` in 10 minutes, so no proof stands in for these survivors yet, and none was attempted for the lanes, the banks or the synchroniser.
+
+Survivors at the frozen RTL
+---------------------------
+
+``signoff run signoff/ordesa_mce.toml --only mutants --out build/mutants -j 3`` at commit c60cd21 (RTL of 0850946) caught 24 of 30 drawn mutants against the bar of 26 and 20 of 20 control mutants against the bar of 14, with two more proved equivalent. The same run with ``--only lock,design,bench --out build/bench -j 3`` passed all three checks. The survivors are 4, 8, 11, 16, 23 and 24. The control draw differs by one mutant from the draw on the bench branch, so the map-grant mutant (``!mem_stop`` stuck at 1 in ``map_grant``) was not drawn here, and it is discussed below as well.
+
+Three survivors have a proof in ``make formal``. tests/formal/mutant_equiv.sh builds a module from the frozen sources and again from a copy changed by sed at run time, matches the two register by register and proves every register's next value, every clock and every output equal with ``equiv_simple``. Each unit test also runs the proof on a change of the same expression that alters an output and requires it to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Proof and result
+   * - 23
+     - age clamp ``index < 0`` changed to ``index < 1`` in ``mce_sched``
+     - tests/unit/age_clamp.sh, mce_sched alone: 199 of 199 matches proved in 3 s. With ``index < 2`` the proof fails on ``shift_set`` and ``shift_slot``.
+   * - 16
+     - bit 4 of set 1's above-y mask in lane 0 compared against the shift plus 8 instead of plus 10
+     - tests/unit/above_y_mask.sh, mce_lane alone: 21,093 of 21,093 matches proved in 107 s. With plus 8 for every bit of the mask the proof fails on 54 matches.
+   * - 4
+     - slot1 of the held controls (residue 0) set, so slot1 is high in every cycle after a held one
+     - tests/unit/idle_slot.sh, mce_sched with mce_xbar (tests/formal/sched_xbar.sv): 8,461 matches proved in 15 s, looking two cycles back. Setting lookup_valid of the held controls instead fails.
+
+The proof of 4 lets slot1 differ, with the lane choice, bank loads and address registers that it steers, and holds every other register, every output of both units and every pin that the SRAM acts on to equality. It rests on one assumption about the macro, stated in tests/formal/sram_pins.sv: the SRAM takes its address and enables only with A_MEN high and its data only in a write, as the kit's model does. Mutant 4 therefore changes A_ADDR only while A_MEN is low.
+
+The other three survivors have no proof. A block output can't change under inputs that the specification allows for any of them, for the reasons below.
+
+Mutant 24 sets the fire bit of stage DF2C (row values of passes 0 to 2) in residue 7 of lane 1, besides residues 0, 5 and 10. The fire bit has a reader: it enables the clock of ``row_base``, ``row_step`` and ``row_v``, which then also load in residue 7. Only multiplier 2 reads these registers, in residues 1, 6 and 11, each one cycle after a DF2C load for the same pass. The extra value is held in residues 8 to 10 and replaced at the end of residue 10, because the engine empties only after an output in residue 2, and a core reset in between leaves these unreset registers as undefined as any earlier reset does. On mce_lane alone an engine_empty that rises in residue 8 lets a held cycle read the extra value, so a proof needs the scheduler's rule for engine_empty as an assumption. None was written.
+
+Mutant 8 raises A_REN of plate 2's odd bank with every load, so a map write also reads the word through, and the bank's output register takes the written word two cycles after the grant. Grants fall in residues 0, 1, 2 and 7, so the register holds that word in residues 3, 4, 5 and 10. A lane loads its cell registers from a bank only in its own read slot, one cycle after its own read reloaded the register, and a map read returns three cycles after its own read. A proof needs the lanes' slot timing and was not attempted.
+
+Mutant 11 removes the reset of the first stage of the ring node's ``ack`` synchroniser, so ``ack_sync`` can rise one ring cycle earlier after a ring reset: between the third and fourth ``ring_clk`` edge after ``ring_rst_n`` rises, if ``ack`` was high at the second edge. At 133 MHz the core drops ``ack`` within 4 ``clk`` cycles of ``ring_rst_n`` falling and raises it only for a new request, so within the minimum reset length of 160 ns it is low at that edge. With the core clock slowed to 100 ns, as some bench runs use, a ring reset of 160 ns while ``ack`` is high, followed by a request for the node whose first byte arrives at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, is taken and answered by the frozen design and dropped without a reply by the mutant. That case lies outside the specification, whose minimum reset length is derived at 133 MHz.
+
+The map-grant mutant lets a grant through in the one cycle in which ``mem_stop`` is high and ``core_rst_n`` not yet low. That grant's bank access is cleared by ``mem_stop``, its read delay, request state and ``ack`` are reset in the next cycle, and its response register is reloaded before any later ``ack``. No output changes in simulation, where ``ack`` is set and reset at the same instant. In silicon ``ack`` would pulse for the reset tree's delay, and the ring node could answer a map write as done that never reached the SRAM, so the term guards a crossing that a zero-delay bench can't observe.
+
+The bench checks that ``pose_out_data`` and ``pose_out_tag`` hold while ``pose_out_valid`` is low, from the first output after a core reset on. The specification states nothing about ``ring_out_data`` while ``ring_out_valid`` is low, so the bench has no such check. The RTL holds it then and clears it in a ring reset.
