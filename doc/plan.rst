@@ -700,7 +700,71 @@ The SRAMs stand in two rows against the north and south core edges, 10 um apart,
 
 The grid has Metal1 rails, Metal5 straps that cross every SRAM and connect to its Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and TopMetal1 straps that carry the block's supply pins; TopMetal2 is left to the chip. Signals are routed on Metal2 to Metal5. After global placement each bank output register is moved beside its SRAM data pin, just past the keep-out (flow/global_place.tcl), so that the SRAM outputs drive short nets; bank fences (flow/fences.tcl) would hold them there but make global placement diverge, and are left off.
 
-The units are held together by exclusive regions through global placement (flow/regions.tcl). In the middle band, 30 um inside the SRAM halos on both sides (y = 207.90 to 910.98 um), lie from west to east the ring node with the register block and the ring reset synchroniser, lane 0, lane 1, the central block, lane 2 and lane 3, with channels of 30.24 um (63 sites) between them and at the west end. Each region is as wide as its cells with scan flip-flops need at the flow's placement density of 0.60. The ring region is filled to 68%, since at 60% the lanes would end past the east channel, and its registers see little repair. The central block holds u_reduce, u_out and the core reset synchroniser, which drives every core register's reset and so sits in the middle of the strip, and the scheduler takes a strip of six rows along its top, under the handshake pins at the east end of the pose-in window. The lanes take about 1,014 um each, the ring region 183 um and the central block 528 um, so the regions run from x = 48 to 4,967 um. The crossbar and bank logic stay free in the channels and in the rows beside the SRAM pins, where the bank output registers are moved after global placement. The repair and tree buffers that follow add 15 to 20% to a lane's area, which brings a region to about 70%.
+The units are held together by exclusive regions through global placement (flow/regions.tcl). In the middle band, 24 um inside the SRAM halos on both sides (y = 204.12 to 914.76 um), lie from west to east the ring node with the register block and the ring reset synchroniser, lane 0, lane 1, the central block, lane 2 and lane 3, with channels of 24.00 um (50 sites) between them and at the west end. The last region must end a channel short of the core's east edge, at x = 4,992.96 um. The bank output registers that are moved beside the SRAM pins after global placement take up to four rows (15.12 um) past the halo, so they stay clear of the regions. Each region is as wide as its cells with scan flip-flops need at the flow's placement density of 0.60. The ring region is filled to 68%, since its registers see little repair and at 60% the lanes would end further east. The central block holds u_reduce, u_out and the core reset synchroniser, which drives every core register's reset and so sits in the middle of the strip, and the scheduler takes a strip of seven rows along its top, under the handshake pins at the east end of the pose-in window. The crossbar and bank logic stay free in the channels and in the rows beside the SRAM pins. The repair and tree buffers that follow add 15 to 20% to a lane's area.
+
+The regions of the frozen RTL (commit 73cd815) are listed below as flow/regions.tcl sized them in the floorplan of its layout (flow of commit 73cd815, runs/closure.rst). Cell areas include the scan flip-flops, and the fill is that of the region check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Cells
+     - Cell area (um2)
+     - x (um)
+     - Width (um)
+     - Fill
+   * - ring
+     - ``u_ring``, ``u_regs``, ``u_ring_reset``
+     - 2,971
+     - 87,978
+     - 41.76 to 224.16
+     - 182.40
+     - 67.9%
+   * - lane_0
+     - ``g_lane[0].u_lane``
+     - 26,468
+     - 430,105
+     - 248.16 to 1,257.12
+     - 1,008.96
+     - 60.0%
+   * - lane_1
+     - ``g_lane[1].u_lane``
+     - 26,836
+     - 434,748
+     - 1,281.12 to 2,301.12
+     - 1,020.00
+     - 60.0%
+   * - central (y up to 888.30 um)
+     - ``u_reduce``, ``u_out``, ``u_core_reset``
+     - 9,773
+     - 217,354
+     - 2,325.12 to 2,854.56
+     - 529.44
+     - 60.0%
+   * - scheduler (y from 888.30 um)
+     - ``u_sched``
+     - 331
+     - 8,390
+     - 2,325.12 to 2,854.56
+     - 529.44
+     - 59.9%
+   * - lane_2
+     - ``g_lane[2].u_lane``
+     - 26,454
+     - 430,818
+     - 2,878.56 to 3,888.96
+     - 1,010.40
+     - 60.0%
+   * - lane_3
+     - ``g_lane[3].u_lane``
+     - 26,454
+     - 430,528
+     - 3,912.96 to 4,922.88
+     - 1,009.92
+     - 60.0%
+
+Lane 3 ends 70.08 um short of the east channel, so the regions together can take about 30,000 um2 more cells at 0.60 before the floorplan stage stops (FLW-1001). The other cells take 8.2% of the rows outside the regions.
 
 A check before global placement (flow/region_check.tcl) stops the flow when a region's cells take over 70% of its rows or the other cells over 60% of the rows outside every region. The placer subtracts every placement blockage of the core from each region's area, so the SRAM keep-outs are held aside during global placement, with no rows under them. After global placement the regions are released and the keep-outs restored, so that the buffers of repair, the clock tree and the ECO stage are legalised beside the cells they serve.
 
