@@ -58,6 +58,27 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
+
+# Signal nets in the router's last violations are routed again too. The
+# route of flow 102aa62 ended on six violations on Metal2 between signal
+# wires and gated clock roots, which keep their double spacing.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $drc_report]} {
+  utl::error FLW 983 "no router report $drc_report"
+}
+set stream [open $drc_report]
+set offenders 0
+while {[gets $stream line] >= 0} {
+  if {![regexp {srcs:(.*)} $line -> sources]} continue
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set touched [$net getName] $net
+    incr offenders
+  }
+}
+close $stream
+utl::info FLW 984 "$offenders signal nets named in the router's violations"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -1,10 +1,11 @@
-# Failing setup endpoints by start and end unit, in mode func at the slow
-# corner, with the sign-off's derates.
+# Failing setup endpoints by start and end unit, in mode func at one corner
+# (UNIT_PATHS_CORNER, slow unless set), with the sign-off's derates.
 # UNIT_PATHS_ODB names the database, UNIT_PATHS_PARASITICS is placement,
 # global_route or a SPEF file, UNIT_PATHS_TREE is 1 once the clock tree is
 # built, and UNIT_PATHS_OUT names the report.
 read_db $::env(UNIT_PATHS_ODB)
-foreach library $::env(SLOW_LIB_FILES) {
+set corner [expr {[info exists ::env(UNIT_PATHS_CORNER)] ? $::env(UNIT_PATHS_CORNER) : "slow"}]
+foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -47,7 +48,7 @@ proc instance_of {pin} {
 }
 
 set report [open $::env(UNIT_PATHS_OUT) w]
-puts $report "parasitics $parasitics, clock tree [expr {$::clock_tree_built ? {built} : {ideal}}]"
+puts $report "corner $corner, parasitics $parasitics, clock tree [expr {$::clock_tree_built ? {built} : {ideal}}]"
 puts $report "setup WNS [sta::format_time [sta::worst_slack_cmd max] 3] ns,\
   TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ns,\
   [sta::endpoint_violation_count max] endpoints failing; hold WNS [sta::format_time [sta::worst_slack_cmd min] 3] ns"
