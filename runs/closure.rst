@@ -194,3 +194,141 @@ Detailed routing of that global route (twelve threads, started at the stage's ow
      - about 9
 
 The count still fell at every iteration, but slowly after the fifth. Not run on the frozen RTL: the end of detailed routing, antenna repair, fill, the final stage and its GDS, the ECO stage, the hand-off views and the sign-off. The flow's figures above are from placement parasitics. A run of the route stage from the clock stage's database rebuilds this state.
+
+Reopened RTL
+------------
+
+The timing after the tree of flow 102aa62 reopened the RTL for configuration writes and the scheduler's broadcast (the specification's sections Configuration writes and commit, and RTL freeze). Flow 102aa62 was first rebuilt from committed files at eight threads (worktree of commit 29aba8a with the Makefile of this work), and gave the earlier figures again exactly: placed setup -0.345 ns over 31 endpoints (``xbar`` +1.837, ``reduce`` +0.621), and after the tree -0.978 ns over 180 endpoints with hold +0.074 ns. ``make unit-paths`` (flow/unit_paths.tcl, added here) sorts the failing endpoints of that tree by start and end unit::
+
+    from       to         endpoints  worst_ns
+    u_regs     lane_2            38    -0.978
+    u_regs     lane_3            13    -0.645
+    u_sched    lane_0            48    -0.583
+    u_regs     lane_1             2    -0.539
+    lane_0     u_reduce          12    -0.400
+    lane_0     lane_0            16    -0.362
+    u_sched    lane_2            24    -0.271
+
+Every failing path from u_regs starts at ``cfg_addr`` and ends at a clock gate's enable; those from u_sched start at ``engine_empty`` (24, into the coefficient registers) and at the broadcast select into the lanes' pose registers (56). None starts at ``u_regs.active_set``: its worst slack is +0.855 ns, into u_regs' own plate origins, so the commit stays one register (design review V3).
+
+The change took three forms before it was frozen, each synthesised with the units kept (scripts/check_units):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Logic cells
+     - Flip-flops
+     - Area (um2)
+     - Outcome
+   * - 2522a49 (synthesis of 5798986)
+     - 108,238
+     - 15,199
+     - 1,762,540
+     - the earlier freeze
+   * - 1d7ad97, picks kept as modules
+     - 126,992
+     - 16,615
+     - 2,044,365
+     - the kept pick modules stopped constant propagation, so every constant control and mask bit kept a flop and a multiplexer (lanes 28,700 cells against 24,100); the regions did not fit (FLW-1001)
+   * - 81c9647, plain selects
+     - 108,959
+     - 15,474
+     - 1,782,491
+     - placed and taken through the tree (below)
+   * - 0850946, one active set
+     - 109,031
+     - 15,468
+     - 1,781,802
+     - the four plate copies of the map write data were merged into one register by synthesis
+   * - 73cd815, frozen
+     - 109,236
+     - 15,660
+     - 1,791,344
+     - each plate's data register kept; 109,244 cells with the SRAMs against the size bar of 165,000
+
+In the netlist of 81c9647 the deepest path from a lane's copy of ``engine_empty`` to a lane register passes five gates before the final select (2.40 ns at the slow corner with ideal wires), and from the copies of ``set_by_age`` 2.35 ns, so the crossing is a register, the wire and a short select.
+
+The second form was placed and taken through the tree with the flow of commit 6557bae:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (func, slow corner)
+     - WNS (ns)
+     - Failing endpoints
+     - ``xbar``
+     - ``reduce``
+     - ``broadcast``
+   * - placement
+     - -0.445
+     - 34
+     - +1.740
+     - +0.576
+     - +1.487
+   * - after the tree
+     - -0.743
+     - 74
+     - +1.707
+     - +0.319
+     - +0.960
+
+No configuration write and no broadcast path failed any more. What was left were two faults of the flow. Lane 3's ``lookup_set`` reached its 280 loads through a chain of 27 sg13g2_buf_16 in series (3.2 ns) that timing-driven global placement had built on a placement still spreading (38 endpoints, -0.516 ns), and the crossbar's single map data register drove the A_DIN pins of all eight SRAMs through a chain of ten buffers (-0.743 ns into plate 3's odd bank). A scan of the clock database found eight signal nets with buffer trees over eight levels deep. Removing the 59 buffers of ``lookup_set`` and running repair_design on the same database took those paths to +0.535 ns, so flow/place.tcl now removes every buffer tree deeper than eight levels on the final placement and runs repair_design (flow/buffer_trees.tcl), and each plate registers its own write data.
+
+The clock stage's own report of that tree read -2.439 ns (TNS -5,718 ns) under the flow constraints, almost all of it from ``rst_n`` and ``test_mode`` through the test-mode reset bypass into every RESET_B and into the bank pin registers, bounded by one core period. Only shift takes the resets from their pins, at 40 ns, and func holds ``test_mode`` at 0, so the repair spent its iterations on paths that no sign-off mode times so. The clock stage now bounds them by the shift period before it repairs (flow/clock.tcl). Set in the flow constraints from synthesis on, the same bound stopped timing-driven global placement of the third form in its buffering::
+
+    [CRITICAL RSZ-2008] buffering pin g_lane\[3\].u_lane.plate_b\[1\]$_DFF_P_/Q: wire step options empty
+
+so global placement keeps the core period.
+
+Layout of the frozen RTL
+------------------------
+
+Flow of commit 73cd815 (FRONT_CORES 4, BACK_CORES 6): synthesis 321 s, floorplan 185 s (scan replacement now 6 s, since flow/scan_replace.tcl no longer reads back the synthesis constraints that name 11,422 removed buffers), placement 1,225 s, clock tree 310 s. The regions are the specification's table, lane 3 ending 70.08 um short of the east channel. Placement removed five deep buffer trees (763 buffers), among them the core reset's (9 levels, 604 buffers)::
+
+    [INFO FLW-0990] u_core_reset._1_/X: 9 buffers deep, 604 removed
+    [INFO FLW-0990] u_xbar.map_address\[5\]$_DFF_P_/Q: 9 buffers deep, 17 removed
+    [INFO FLW-0991] 5 buffer trees deeper than 8 levels, 763 buffers removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (func, placement parasitics)
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Hold WNS (ns)
+     - ``xbar``
+     - ``reduce``
+     - ``broadcast``
+   * - placement, ideal clocks, slow corner
+     - -0.507
+     - -4.5
+     - 49
+     -
+     - +1.967
+     - +0.367
+     - +1.586
+   * - after the tree and repair, slow corner
+     - -0.010
+     - -0.0
+     - 2
+     - +0.068
+     - +1.682
+     - +0.544
+     - +1.315
+   * - after the tree and repair, fast corner
+     - +2.158
+     - 0
+     - 0
+     - +0.049
+     - +4.526
+     - +4.360
+     -
+
+The placed bound of -0.376 ns is missed by 0.131 ns on one path family: map read data returning from the banks to u_regs' response register, now selected by the crossbar's registered map address in the middle of the strip instead of by u_regs' own request register (``u_xbar.map_address[5]`` into ``u_regs.rsp_rdata[13]``). The clock stage's repair brings it to -0.010 ns, and it is the worst path after the tree. The clock stage's own report (flow constraints)::
+
+    before repair: setup WNS -0.653 ns, TNS -55.7 ns, hold WNS -1.402 ns
+    after repair: setup WNS -0.010 ns, TNS -0.0 ns, hold WNS 0.050 ns
+
+Global routing has no overflow at the adjustments of commit 1c3a365 (usage Metal2 61.6%, Metal3 61.8%, Metal4 39.8%, Metal5 47.9%, 18.63 m of wire against 19.05 m for flow 102aa62).
