@@ -10,3 +10,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
+
+# Antenna repair with a margin runs once the routes exist. It is set here
+# rather than with the flow's settings, which the earlier stages hash.
+set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [info script]] antennas.tcl]
