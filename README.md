@@ -2,11 +2,11 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL is frozen at commit 2522a49, after the multiply-add units were changed to hand a carry-save pair to their readers, and its outline is frozen in flow/config.mk. A first layout of the earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The frozen RTL is now synthesised with every cell named under its unit and placed with each unit held in a region of its own (runs/closure.rst). Its placement meets the placed bound in the functional mode (-0.345 ns against -0.376 ns, flow of commit 102aa62), and after the clock tree setup misses by 0.98 ns at the slow corner. Its global route has no overflow since Metal3 and Metal5 give back more tracks (commit 1c3a365). Its detailed routing was at 116 violations after eight iterations (from 73,554) when these figures were written, so the frozen RTL has no GDS and no sign-off run yet. Unless a row names the frozen RTL or a commit of its flow, layout figures are those of the first layout.
+The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The layout of the frozen RTL (flow of commit 73cd815) is within 0.010 ns of setup after the clock tree and its repair, with hold met at both corners, and its global route has no overflow; its detailed route had not finished when these figures were written, so it has no GDS and no sign-off run yet (runs/closure.rst). Unless a row names the frozen RTL or a commit of its flow, layout figures are those of the first layout.
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
-Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The placement of the frozen RTL by unit, coloured by unit with its regions drawn, is runs/placement-units.png (`make picture`, flow of commit 102aa62).
+Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The placement of the RTL frozen at 73cd815 by unit, coloured by unit with its regions drawn, is runs/placement-units.png (`make picture`, flow of commit 73cd815).
 
 ## Targets and results
 
@@ -16,20 +16,21 @@ Layout figures come from the first layout (runs/first-layout.rst), whose netlist
 |---|---|---|---|
 | Throughput | one pose per 24 cycles or better | 12 cycles per pose | bench `test=workload`, fa722a6 |
 | Multiplier cycles per pose | 48 at most | 48 (4 multipliers x 12) | bench, fa722a6 |
-| Latency, input to output | 76 cycles at most | 75 | bench, every run, 162a901 |
-| Iteration, pose update to update | 18 cycles at most | 18, 17, 17 (updates in cycles 18, 35 and 52) | bench with the update probe, tests/unit/bench_bounds.sh, 2522a49 |
+| Latency, input to output | 76 cycles at most | 75 | bench, every run, RTL 73cd815 |
+| Iteration, pose update to update | 18 cycles at most | 18, 17, 17 (updates in cycles 18, 35 and 52) | bench with the update probe, tests/unit/bench_bounds.sh, RTL 73cd815 |
+| Commit and write timing at the register block | new set from the cycle after the commit is carried out (E + 1), head register written and `ack` at E + 3 | as specified, every trial; each figure moved by one cycle fails | tests/unit/bench_cycles.sh, RTL 73cd815 |
 | Accuracy, RMS against the floating-point reference | 0.15 nm, 0.5 nrad | x 0.088, y 0.087, z 0.077 nm; Rx 0.364, Ry 0.314, Rz 0.355 nrad | `python3 model/accuracy.py`, 10,000 poses |
-| Bench bit-exact to the model | all runs | 12 of 12 runs pass, 34.5 s in all against the 40 s the sign-off asks (42 s at 3f0d0f7; runs/bench-mutants.rst) | sign-off bench, e9eba9e |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches | sign-off coverage, 162a901 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 20 of 20 | sign-off mutants, e9eba9e |
+| Bench bit-exact to the model | all runs | 12 of 12 runs pass, with the new switch and reset_lane tests; 30.9 s in all against the 40 s the sign-off asks (runs/bench-mutants.rst) | sign-off bench, RTL 73cd815 |
+| Coverage | 90% of lines and branches | 100% of lines (945), 100% of branches (382) | sign-off coverage, RTL 73cd815 |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open), 20 of 20; survivors 16 and 23 proved equal, 4 proved to change only an idle SRAM address (`make formal`) | sign-off mutants, RTL 0850946 and 73cd815 |
 | Carry-save faults planted in a copy | each caught | 4 of 4 | sign-off faults, 162a901 |
 | Gate-level simulation, synthesised and final netlists | every run from four starts | 24 of 24 | sign-off gatesim, first layout |
-| Size | 110,000 cells planned; the sign-off's bar 165,000 | 108,246 cells without buffers and ties (108,238 logic cells and 8 SRAMs), 15,199 flip-flops, 1,762,540 um2 | synthesis with units kept and select flops apart, 5798986 (runs/synthesis.rst) |
-| Cells named under a unit | over 99% of logic cells | 100% (scripts/check_units) | synth stage, 5798986 |
+| Size | 110,000 cells planned; the sign-off's bar 165,000 | 109,244 cells without buffers and ties (109,236 logic cells and 8 SRAMs), 15,660 flip-flops, 1,791,344 um2 | synthesis with units kept, RTL 73cd815 (runs/closure.rst) |
+| Cells named under a unit | over 99% of logic cells | 100% (scripts/check_units) | synth stage, RTL 73cd815 |
 | Outline | 4.5:1, 46% starting utilization | die 5034.96 x 1118.88 um (5,633,516 um2), core 4999.20 x 1081.08 um, 46.1% at freeze, 46.4% with the units kept | flow/outline.tcl on the synthesis of 2522a49, frozen in flow/config.mk |
-| Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.345 ns in the functional mode, 31 endpoints, TNS -2.6 ns; `xbar` +1.837, `reduce` +0.621 | placement by unit, flow 102aa62 (runs/closure.rst; -0.973 ns in the second layout) |
-| Setup, slow corner, after the clock tree | met | -0.978 ns in the functional mode, 180 endpoints, TNS -29.9 ns; hold +0.074 ns; `xbar` +1.836, `reduce` +0.335 (open) | clock stage of the placement by unit, flow 102aa62, placement parasitics |
-| Global routing | no overflow | 0 overflowed edges at adjustments 0.2 and 0.05 on Metal3 and Metal5 (19 at 0.3 and 0.15) | placement by unit, flow 1c3a365 (runs/closure.rst) |
+| Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.507 ns in the functional mode, 49 endpoints, TNS -4.5 ns (open: map read data into the register block); `xbar` +1.967, `reduce` +0.367, `broadcast` +1.586 | flow 73cd815 (runs/closure.rst; -0.345 ns for RTL 2522a49 with flow 102aa62) |
+| Setup, slow corner, after the clock tree | met | -0.010 ns in the functional mode, 2 endpoints (open); hold +0.068 ns slow, +0.049 ns fast; `xbar` +1.682, `reduce` +0.544, `broadcast` +1.315 | clock stage, flow 73cd815, placement parasitics (-0.978 ns for RTL 2522a49) |
+| Global routing | no overflow | 0 overflowed edges | flow 73cd815 (runs/closure.rst) |
 | Setup, every mode and corner, final | met | -4.079 ns at the slow corner (2,726 endpoints), -0.507 ns at the typical corner | sign-off slack, first layout (open) |
 | Hold, every mode and corner, final | met | -0.047 ns, 9 to 55 scan-input endpoints per corner | sign-off slack, first layout (open) |
 | Group `xbar` | met | +3.109 ns after the clock tree | first layout |
@@ -70,7 +71,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
 runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 1c3a365 with an empty HOME passed every step in 52 minutes, over the 20 minutes aimed at: synthesis 318 s, the floorplan 708 s (most of it in scan_replace's look-ups of synthesis-named cells) and timing-driven global placement 1,183 s take most of it.
 
-`make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on twelve), runs the whole sign-off on it, and then the project's own checks on the final database.
+`make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on six), runs the whole sign-off on it, and then the project's own checks on the final database.
 
 `make views` (also a step of `make signoff`) writes the hand-off views of the final database into build/flow/views/: the GDS, an abstract LEF, Liberty models at the slow and fast corners with area and leakage, the netlist without and with supply pins, SPEF at both corners with a note of the rules that made each, the SDC of the modes func and shift, the pin order along the north edge (head receiver) and the south edge (servo-link framer), and the scan chains with their order. Each timing model is written in an openroad session with only its own corner loaded, and without the ports' driving cell, which the model would otherwise count into every arc. The platform's extraction rules are nominal only, so the corner SPEF files are the nominal extraction with capacitance scaled by 1.12 and 0.88, as in the sign-off's corners, not extractions with corner rules. scripts/check_views then compares every view with the final database and its SDC, scripts/check_liberty compares each Liberty model with flat timing at its corner, and scripts/scan_shift shifts every chain of the scan view. On the first layout's database all of them pass (runs/views-first-layout.rst). doc/integration.rst is the manual for chip integration, with the first layout's figures until the final layout replaces them.
 
