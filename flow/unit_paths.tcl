@@ -96,4 +96,12 @@ foreach path [lrange $paths 0 29] {
   puts $report [format "%8.3f  %s -> %s" [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
+
+# the worst hold endpoints
+puts $report "\nworst hold endpoints"
+set holds [find_timing_paths -path_delay min -slack_max 0 -group_path_count 20 -endpoint_path_count 1 -sort_by_slack]
+foreach path $holds {
+  puts $report [format "%8.3f  %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
 close $report

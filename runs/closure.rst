@@ -332,3 +332,46 @@ The placed bound of -0.376 ns is missed by 0.131 ns on one path family: map read
     after repair: setup WNS -0.010 ns, TNS -0.0 ns, hold WNS 0.050 ns
 
 Global routing has no overflow at the adjustments of commit 1c3a365 (usage Metal2 61.6%, Metal3 61.8%, Metal4 39.8%, Metal5 47.9%, 18.63 m of wire against 19.05 m for flow 102aa62).
+
+First route to the end, flow 102aa62
+------------------------------------
+
+The clock database of flow 102aa62 (RTL 2522a49) was rebuilt and routed on eight threads, with the global route of commit 1c3a365. Global routing again had no overflow (usage Metal2 64.1%, Metal3 65.1%, Metal4 40.2%, Metal5 49.0%), and detailed routing repeated the earlier counts exactly (73,554 after the first iteration, 116 after the ninth) and reached no violation at its 34th iteration, 2 hours 22 minutes after it started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations after the last of them
+     - Minutes
+   * - 0 to 3
+     - 1,242
+     - 62
+   * - 4 to 9
+     - 81
+     - 20
+   * - 10 to 11 (guides tiles)
+     - 72
+     - 5
+   * - 12 (stubborn tiles)
+     - 27
+     - 21
+   * - 13 to 26
+     - 6
+     - 19
+   * - 27 to 32
+     - 4
+     - 14
+   * - 33
+     - 0
+     - 0
+
+From the tenth iteration on the violations were Metal2 spacing and shorts between lane signal nets and the roots of gated clock branches (``clknet_0_*``), which keep the tree's double spacing; the last four stood at two places in lanes 1 and 3 for six iterations::
+
+    violation type: Short
+      srcs: net:g_lane\[1\].u_lane.g_offset\[0\].g_axis\[0\].high_sum\[19\] net:clknet_0_g_lane\[1\].u_lane.g_set\[1\].u_ox.gated_clk
+      bbox = (2127.2600, 375.3800) - (2127.4300, 375.8350) on Layer Metal2
+
+The stubborn-tile iterations cleared them, at 50 minutes of the 142. The ECO stage now routes again the signal nets that the router's last report names (flow/eco.tcl), so that such a remainder can be cleared there.
+
+The global route had found no antenna violation, but the routed wires had 180. Each antenna repair after detailed routing inserts diodes and starts the router again from its first iteration (15,829 violations after the diodes of the first round, 2,751 after the third), so the rounds cost more than the first route's last 70 minutes. For the frozen RTL the global route stage runs antenna repair again with a ratio margin of 30% (flow/antennas.tcl); it found no further net there, so whether it saves rounds after detailed routing is not known yet.
