@@ -333,6 +333,38 @@ The placed bound of -0.376 ns is missed by 0.131 ns on one path family: map read
 
 Global routing has no overflow at the adjustments of commit 1c3a365 (usage Metal2 61.6%, Metal3 61.8%, Metal4 39.8%, Metal5 47.9%, 18.63 m of wire against 19.05 m for flow 102aa62).
 
+With global-route parasitics (``make unit-paths UNIT_PATHS_PARASITICS=global_route`` on the clock database, which routes it again in the session) the same database reads worse, as it did for the first layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Failing endpoints
+     - Hold WNS (ns)
+     - ``xbar``
+     - ``reduce``
+     - ``broadcast``
+   * - slow
+     - -0.451
+     - -46.1
+     - 323
+     - -0.208
+     - +2.244
+     - +0.359
+     - +1.037
+   * - fast
+     - +2.174
+     - 0
+     - 0
+     - -0.217
+     - +5.010
+     -
+     -
+
+The setup misses are spread over units rather than across the strip: inside u_reduce (64 endpoints, ``tsum_q`` into ``update_rz``, -0.451 ns), from the scheduler's residue into u_reduce's rounding masks (25, -0.445 ns), inside lanes 1 and 3 (42 and 52, plate select into the cell column and the u-fraction, -0.400 ns), and from u_reduce's pose broadcast into lane 0 (15, -0.391 ns). The hold misses are the bank pin registers and the plates' write data registers into their SRAM's A_ADDR and A_DIN pins (-0.217 ns at the fast corner) and ``pose_in_data`` into the input register (-0.156 ns). This misses the aim of 0.15 ns before detailed routing. Two runs, the second form's and the frozen RTL's, each took the fixes that their paths called for, and the misses left are neither crossings of the strip nor chains, so the frozen RTL is routed as it stands and the rest is left to the ECO stage on the extracted database, which repairs setup and hold (flow/eco.tcl).
+
 First route to the end, flow 102aa62
 ------------------------------------
 

@@ -49,13 +49,13 @@ Layout figures come from the first layout (runs/first-layout.rst), whose netlist
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review, with the review of the carry-save change; the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen at 2522a49; the bench with its twelve runs, which measures the latency and iteration bounds itself and writes and reads back the whole map; coverage at 100%; the carry-save faults of the sign-off's faults check; the proof that the transform's carry-save pair never wraps (tests/formal); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with its region fill check (flow/regions.tcl, flow/region_check.tcl); the placed setup bound; the hand-off views (`make views`); the first layout to GDS; the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
+Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and that three mutant survivors change no output (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`); the first layout to GDS; the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
-- Setup after the clock tree: -0.978 ns in the functional mode at the slow corner (180 endpoints), from the register block's configuration writes into the clock-gate enables of lanes 2 and 3, 2.7 to 3.7 mm from the west region, and the scheduler's broadcast into the lanes (runs/closure.rst).
-- Routing of the frozen RTL: the global route of the placement by unit has no overflow (commit 1c3a365), but its detailed routing had not finished, so the final stage, the GDS, the ECO stage, the hand-off views and the whole sign-off have not been run on the frozen RTL.
-- The ECO stage (flow/eco.tcl, `make final ECO=1`) repairs the routed and extracted database; on the first layout's database it took setup from -4.08 to -3.20 ns and hold to +0.05 ns before routing again, but its detailed routing has not been run on a full layout.
-- Mutants: 25 of 30 against 26. The five survivors change no output at the specified clocks (runs/bench-mutants.rst gives the reason for each), but neither the sign-off's proofs nor the project's own sby miter of the scheduler finished on them.
+- The frozen RTL's layout (flow 73cd815): its placement misses the placed bound by 0.131 ns (map read data into the register block), setup after the tree is 0.010 ns short with placement parasitics and 0.451 ns short with global-route parasitics, and hold is 0.217 ns short with global-route parasitics at the SRAM address and data pins. Its detailed route was running when these figures were written (runs/closure.rst), so its final stage, GDS, ECO stage, hand-off views and sign-off have not been run.
+- The first route to the end (flow 102aa62, RTL 2522a49) reached no router violation after 33 iterations; its antenna repair rounds were still running when these figures were written, so its GDS, ECO stage and sign-off have not been run either.
+- The ECO stage (flow/eco.tcl, `make final ECO=1`) has not been run through detailed routing on a full layout.
+- Mutants: 24 of 30 against 26 (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
 - signoff/pending lists every miss with its figure.
 
@@ -69,7 +69,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
     make ci
 
-runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 1c3a365 with an empty HOME passed every step in 52 minutes, over the 20 minutes aimed at: synthesis 318 s, the floorplan 708 s (most of it in scan_replace's look-ups of synthesis-named cells) and timing-driven global placement 1,183 s take most of it.
+runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 9de1287 with an empty HOME passed every step in 41 minutes, over the 20 minutes aimed at: synthesis 284 s, the floorplan 115 s (708 s before scan replacement stopped reading back constraints that name removed buffers) and timing-driven global placement 1,098 s take most of it. `make formal` runs the mutant proofs (about 5 minutes) outside CI.
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on six), runs the whole sign-off on it, and then the project's own checks on the final database.
 
