@@ -190,7 +190,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - U3
      - Lane regions of 0.35 mm2 sized without scan would be 73% full, over the fill check and the placement density, and a region of full band height would take the rows where the bank output registers stand beside the SRAM pins.
      - medium
-     - Each region is sized from its cells with scan flip-flops at the placement density of 0.60 and ends 30 um short of the SRAM halos.
+     - Each region is sized from its cells with scan flip-flops at the placement density of 0.60 and ends 30 um short of the SRAM halos (24 um since row V2).
      - flow/region_check.tcl before global placement, seen to fail on the quarter-core regions (tests/unit/region_check.sh), and the SRAM output capacitance in the sign-off run
    * - V1
      - ``engine_empty`` and ``set_by_age`` cannot be taken a cycle ahead: the accepting cycle decides both from ``pose_in_valid``. Registered in the lanes they would put the lanes a cycle behind the scheduler for a pose that meets an empty engine, or make the first iteration 19 cycles; fed from the scheduler's next-state logic they would put ``pose_in_valid`` into registers up to 1.4 mm away.
@@ -201,7 +201,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The added boundary registers widen each lane region by several um, and lane 3 already ended 20 um short of the region script's east limit, so the floorplan stage would stop (FLW-1001).
      - high
      - The register block sends each lane its own strobe and a 5-bit field number, the channels narrow from 30 to 24 um, and the regions are derived again from the changed netlist.
-     - the floorplan's region lines (lane 3 ends at 4,925.76 um) and the CI flow through global placement
+     - the floorplan's region lines (lane 3 ends at 4,922.88 um, 70.08 um short of the east channel) and the CI flow through global placement
    * - V3
      - ``u_regs.active_set`` might be among the paths from the register block into lanes 2 and 3 that missed after the tree; registered in each lane alone, a pose accepted in the cycle after a commit would take the old set's head offsets.
      - medium
