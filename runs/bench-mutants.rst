@@ -129,12 +129,12 @@ The run that fails on the closure RTL stops in the switch trials:
 
    [1304841000] %Error: mce_lane.sv:373: Assertion failed in ordesa_mce_tb.dut.g_lane[3].u_lane: lane 3 head offsets changed before their broadcast
 
-A write to lane 3's HEAD_OY in set 0 was executed in cycle 23252, with the only pose in flight at age 4 and of set 1 (``valid_by_age`` 0010000, ``set_by_age`` 0010000), so set 0 was idle and free, and the write was legal. In the next cycle the stage BUPD fired for an age that held no pose and whose ``set_by_age`` bit was still 0 from an earlier pose. The assertion compares the broadcast register with that set's offsets at every BUPD cycle, whether or not the age holds a pose, so it fails although no pose takes the value. The assertion at the same place fired on the RTL before the change as well (line 213, lane 0, with switch alone at seed 9), and fires on the third form at line 351 in the same run and cycle. The function is unaffected: the mutant check's build, which leaves assertions out, passes the run, and bench_cycles, run past the assertion, passes every timed check. The assertion needs the age's valid bit; the bench is left as it is, and the run fails until the RTL changes.
+A write to lane 3's HEAD_OY in set 0 was executed in cycle 23252, with the only pose in flight at age 4 and of set 1 (``valid_by_age`` 0010000, ``set_by_age`` 0010000), so set 0 was idle and free, and the write was legal. In the next cycle the stage BUPD fired for an age that held no pose and whose ``set_by_age`` bit was still 0 from an earlier pose. The assertion compares the broadcast register with that set's offsets at every BUPD cycle, whether or not the age holds a pose, so it fails although no pose takes the value. The assertion at the same place fired on the RTL before the change as well (line 213, lane 0, with switch alone at seed 9), and fires on the third form at line 351 in the same run and cycle. The function is unaffected: the mutant check's build, which leaves assertions out, passes the run, and bench_cycles, run past the assertion, passes every timed check. The assertion needs the age's valid bit; the bench is left as it is, and the run fails until the RTL changes. Commit 0850946 gives the assertion the age's valid bit from the scheduler, an input that only the assertion reads, and all twelve runs then pass (sign-off bench on the merge of these tests with 0850946, and at 73cd815, where tests/unit/bench_cycles.sh also passes).
 
 Coverage and mutants on the closure RTL
 ---------------------------------------
 
-``signoff run signoff/ordesa_mce.toml --only coverage`` did not run at ca9f3e5: the check needs every run to pass, and reset_commit,switch stops at the lane assertion above, so there is no coverage figure for the closure RTL. It was not run again at 5671f86, where the same run fails.
+``signoff run signoff/ordesa_mce.toml --only coverage`` did not run at ca9f3e5: the check needs every run to pass, and reset_commit,switch stops at the lane assertion above, so there is no coverage figure for the closure RTL. It was not run again at 5671f86, where the same run fails. On the RTL frozen at 73cd815, with the assertion corrected, ``--only coverage`` passes with 100% of lines (945) and of branches (382).
 
 ``--only mutants`` runs on a build without assertions, in which all twelve runs pass (30.9 s together in its baseline). At ca9f3e5 it catches 19 of 20 control mutants (bar 14) but only 24 of 30 over all modules (bar 26). At 5671f86 (the third form) it draws the same mutants over all modules, with the same six survivors (4, 16, 23 and 24 now at lines 275, 616, 152 and 162), and catches 20 of 20 control mutants:
 
