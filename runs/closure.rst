@@ -406,4 +406,30 @@ From the tenth iteration on the violations were Metal2 spacing and shorts betwee
 
 The stubborn-tile iterations cleared them, at 50 minutes of the 142. The ECO stage now routes again the signal nets that the router's last report names (flow/eco.tcl), so that such a remainder can be cleared there.
 
-The global route had found no antenna violation, but the routed wires had 180. Each antenna repair after detailed routing inserts diodes and starts the router again from its first iteration (15,829 violations after the diodes of the first round, 2,751 after the third), so the rounds cost more than the first route's last 70 minutes. For the frozen RTL the global route stage runs antenna repair again with a ratio margin of 30% (flow/antennas.tcl); it found no further net there, so whether it saves rounds after detailed routing is not known yet.
+The global route had found no antenna violation after its own repair, but the routed wires had 180. Each antenna repair after detailed routing inserts diodes and starts the router again from its first iteration, and the flow allows five rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Antenna violations
+     - Diodes inserted
+     - Router violations after its first iteration, then iterations to none
+   * - 1
+     - 180
+     - 373
+     - 15,829, then 5
+   * - 2
+     - 37
+     - 111
+     - 6,635, then 6
+   * - 3
+     - 13
+     - 63
+     - 2,751, then 6
+   * - 4
+     - 2
+     - 9
+     - 383, running when this was written
+
+The rounds took about 80 minutes on eight threads, after the 142 of the route itself. For the frozen RTL the global route stage runs antenna repair again with a ratio margin of 30% (flow/antennas.tcl). It found no further net there (``[INFO GRT-0012] Found 0 antenna violations.``), so the margin changes nothing at global route, and the rounds after detailed routing are still to be expected; a margin on the routed wires, in the repair after detailed routing, is the next thing to try.
