@@ -331,7 +331,7 @@ The placed bound of -0.376 ns is missed by 0.131 ns on one path family: map read
     before repair: setup WNS -0.653 ns, TNS -55.7 ns, hold WNS -1.402 ns
     after repair: setup WNS -0.010 ns, TNS -0.0 ns, hold WNS 0.050 ns
 
-The tree's insertion at the slow corner is 3.6 to 3.8 ns to the lane registers. On the worst ``broadcast`` path (``u_sched.lane_sets[21]`` into lane 3's head offset register, +1.315 ns) launch and capture share the trunk to its sixth buffer (1.88 ns at launch, credited 0.243 ns of reconvergence pessimism), and the uncommon parts are 1.06 ns at launch and 1.19 ns at capture, so the 5% derates cost about 0.11 ns there. The clock gates are sinks of the register tree, and each gated branch is built below its gate, beside its flops.
+The tree's insertion at the slow corner is 3.6 to 3.8 ns to the lane registers. On the worst ``broadcast`` path (``u_sched.lane_sets[21]`` into lane 3's head offset register, +1.315 ns) launch and capture share the trunk to its sixth buffer (1.88 ns at launch, credited 0.243 ns of reconvergence pessimism), and the uncommon parts are 1.06 ns at launch and 1.19 ns at capture, so the 5% derates cost about 0.11 ns there. The clock gates are sinks of the register tree, and each gated branch is built below its gate; how far each gate stands from its flops has not been measured.
 
 Global routing has no overflow at the adjustments of commit 1c3a365 (usage Metal2 61.6%, Metal3 61.8%, Metal4 39.8%, Metal5 47.9%, 18.63 m of wire against 19.05 m for flow 102aa62).
 
