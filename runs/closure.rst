@@ -432,9 +432,13 @@ The global route had found no antenna violation after its own repair, but the ro
    * - 4
      - 2
      - 9
-     - 383, running when this was written
+     - 383, then 3
+   * - 5
+     - 1
+     - 9
+     - 319, then 3
 
-The rounds took about 80 minutes on eight threads, after the 142 of the route itself. For the frozen RTL the global route stage runs antenna repair again with a ratio margin of 30% (flow/antennas.tcl). It found no further net there (``[INFO GRT-0012] Found 0 antenna violations.``), so the margin changes nothing at global route, and the rounds after detailed routing are still to be expected; a margin on the routed wires, in the repair after detailed routing, is the next thing to try.
+The route stage took 16,102 s on eight threads in all: global route, 142 minutes of detailed routing and about 100 minutes of antenna rounds. It ended with no router violation (``5_route_drc.rpt`` empty) and one antenna violation left, on ``net65683`` into an A2 pin of a lane 2 mux4 (cumulative area ratio 520 against 200), which the flow's five rounds did not clear. For the frozen RTL the global route stage runs antenna repair again with a ratio margin of 30% (flow/antennas.tcl). It found no further net there (``[INFO GRT-0012] Found 0 antenna violations.``), so the margin changes nothing at global route, and the rounds after detailed routing are still to be expected; a margin on the routed wires, in the repair after detailed routing, is the next thing to try.
 
 State of the runs
 -----------------
@@ -442,5 +446,5 @@ State of the runs
 When this record was written:
 
 - The frozen RTL (73cd815) had its databases through the clock tree and global routing (flow 73cd815, route stage of 369ecdc, six threads), and its detailed route had run two iterations (78,483 and 27,214 violations after them, 25 to 30 minutes each on six threads, against 17 on eight for flow 102aa62). A first start of that route, before the antenna margin, was stopped after its first iteration. A later session restarts the route stage from the clock database, which ``make route`` does on its own where the cache is kept.
-- The route of flow 102aa62 was in its last round of antenna repair after detailed routing (one violation, nine diodes). Its fill, final stage, GDS, ECO stage and sign-off had not run.
+- The route of flow 102aa62 was done (no router violation, one antenna violation), fill was placed, and its final report and GDS were running. Its ECO stage and sign-off had not run.
 - Not run on either layout: the ECO stage through detailed routing, ``make views`` with scripts/check_views and scripts/check_liberty, and ``signoff run signoff/ordesa_mce.toml --record``, whose deck takes over two hours on this die.

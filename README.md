@@ -53,7 +53,7 @@ Closed: the specification, the interface and the design review, with the reviews
 
 Open:
 - The frozen RTL's layout (flow 73cd815): its placement misses the placed bound by 0.131 ns (map read data into the register block), setup after the tree is 0.010 ns short with placement parasitics and 0.451 ns short with global-route parasitics, and hold is 0.217 ns short with global-route parasitics at the SRAM address and data pins. Its detailed route was running when these figures were written (runs/closure.rst), so its final stage, GDS, ECO stage, hand-off views and sign-off have not been run.
-- The first route to the end (flow 102aa62, RTL 2522a49) reached no router violation after 33 iterations; its antenna repair rounds were still running when these figures were written, so its GDS, ECO stage and sign-off have not been run either.
+- The first route to the end (flow 102aa62, RTL 2522a49) reached no router violation after 33 iterations and five antenna rounds, with one antenna violation left; its final report and GDS were running when these figures were written, and its ECO stage and sign-off have not been run.
 - The ECO stage (flow/eco.tcl, `make final ECO=1`) has not been run through detailed routing on a full layout.
 - Mutants: 24 of 30 against 26 (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
