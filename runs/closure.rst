@@ -406,10 +406,12 @@ From the tenth iteration on the violations were Metal2 spacing and shorts betwee
       srcs: net:g_lane\[1\].u_lane.g_offset\[0\].g_axis\[0\].high_sum\[19\] net:clknet_0_g_lane\[1\].u_lane.g_set\[1\].u_ox.gated_clk
       bbox = (2127.2600, 375.3800) - (2127.4300, 375.8350) on Layer Metal2
 
+The stubborn-tile iterations cleared them, at 50 minutes of the 142. The ECO stage now routes again the signal nets that the router's last report names (flow/eco.tcl), so that such a remainder can be cleared there.
+
 .. image:: routed-102aa62.png
    :alt: Routed block of flow 102aa62: SRAM rows north and south, the Metal5 straps over the middle band, supply pins on TopMetal1 along the middle
 
-The routed block (runs/routed-102aa62.png) is the flow's final report picture of 6_final.odb, reduced to 2400 pixels wide with 64 colours. The stubborn-tile iterations cleared them, at 50 minutes of the 142. The ECO stage now routes again the signal nets that the router's last report names (flow/eco.tcl), so that such a remainder can be cleared there.
+The routed block (runs/routed-102aa62.png) is the flow's final report picture of 6_final.odb, reduced to 2400 pixels wide with 64 colours.
 
 The global route had found no antenna violation after its own repair, but the routed wires had 180. Each antenna repair after detailed routing inserts diodes and starts the router again from its first iteration, and the flow allows five rounds:
 
