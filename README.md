@@ -6,7 +6,7 @@ The block is not signed off. The RTL was frozen at commit 2522a49 and reopened o
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
-Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The placement of the RTL frozen at 73cd815 by unit, coloured by unit with its regions drawn, is runs/placement-units.png (`make picture`, flow of commit 73cd815).
+Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The placement of the RTL frozen at 73cd815 by unit, coloured by unit with its regions drawn, is runs/placement-units.png (`make picture`, flow of commit 73cd815). The routed block of the netlist of RTL 2522a49 (flow 102aa62), from its final report, is runs/routed-102aa62.png.
 
 ## Targets and results
 
