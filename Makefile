@@ -2,10 +2,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 # Runs repeat only with a pinned thread count, and yosys-abc hangs on a long TMPDIR.
-# Synthesis through placement run on FRONT_CORES, the clock tree and routing
-# on BACK_CORES, and each stage's hash holds its own count.
+# Synthesis through placement run on FRONT_CORES, the clock tree on
+# BACK_CORES, detailed routing, the ECO stage and the final stage on
+# ROUTE_CORES, and each stage's hash holds its own count. Detailed routing is
+# most of a pass (four and a half hours on eight threads for the first route).
 FRONT_CORES := 4
 BACK_CORES ?= 6
+ROUTE_CORES ?= 10
 export TMPDIR := /tmp
 
 FLOW_BUILD := $(CURDIR)/build/flow
@@ -19,6 +22,7 @@ ORFS_ANY := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) $(FLOW_ARGS)
 ORFS := $(ORFS_ANY) NUM_CORES=$(FRONT_CORES)
 ORFS_BACK := $(ORFS_ANY) NUM_CORES=$(BACK_CORES)
+ORFS_ROUTE := $(ORFS_ANY) NUM_CORES=$(ROUTE_CORES)
 
 # The RTL files by name and content; design.json's bench entries leave the
 # netlist as it is.
@@ -91,17 +95,17 @@ cts: place
 	  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb,$(BACK_CORES))
 
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_BACK) do-route,$(BACK_CORES))
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_ROUTE) do-route,$(ROUTE_CORES))
 
 # repairs on the routed and extracted database, from the router's own result
 # (5_3_fillcell.odb) into 5_route.odb, so that the stage can run again
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(ORFS_BACK) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(BACK_CORES),$(ECO_ARGS))
+	$(call stage,eco,$(ECO_INPUTS),$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(ROUTE_CORES),$(ECO_ARGS))
 
 # The ECO stage writes over 5_route.odb, so without ECO the router's own
 # result is copied back first.
 final: $(FINAL_AFTER)
-	$(call stage,final,$(FINAL_INPUTS),$(if $(ECO_ARGS),,$(ORFS_BACK) do-5_route && )$(ORFS_BACK) do-finish do-gds,$(BACK_CORES),$(ECO_ARGS))
+	$(call stage,final,$(FINAL_INPUTS),$(if $(ECO_ARGS),,$(ORFS_ROUTE) do-5_route && )$(ORFS_ROUTE) do-finish do-gds,$(ROUTE_CORES),$(ECO_ARGS))
 
 # The sign-off, then the project's own checks of what it does not measure,
 # all on the final database. Every one runs, and any failure fails the target.
