@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl
 	flow/scan_replace.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/backend.mk flow/global_place_pre.tcl flow/global_place.tcl flow/scan_enable_tree.tcl flow/place.tcl flow/buffer_trees.tcl flow/check.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/antennas.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/antennas.tcl flow/detail_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl
 # The ECO stage runs only with ECO=1; its detailed routing is not yet proven
 # on a full layout. ECO goes into the hashes of the eco and final stages only,
@@ -95,7 +95,7 @@ cts: place
 	  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_cts.odb,$(BACK_CORES))
 
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_ROUTE) do-route,$(ROUTE_CORES))
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_ROUTE) PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route.tcl do-route,$(ROUTE_CORES))
 
 # repairs on the routed and extracted database, from the router's own result
 # (5_3_fillcell.odb) into 5_route.odb, so that the stage can run again
