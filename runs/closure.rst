@@ -445,6 +445,58 @@ The global route had found no antenna violation after its own repair, but the ro
 
 The route stage took 16,102 s on eight threads in all: global route, 142 minutes of detailed routing and about 100 minutes of antenna rounds. It ended with no router violation (``5_route_drc.rpt`` empty) and one antenna violation left, on ``net65683`` into an A2 pin of a lane 2 mux4 (cumulative area ratio 520 against 200), which the flow's five rounds did not clear. For the frozen RTL the global route stage runs antenna repair again with a ratio margin of 30% (flow/antennas.tcl). It found no further net there (``[INFO GRT-0012] Found 0 antenna violations.``), so the margin changes nothing at global route, and the rounds after detailed routing are still to be expected; a margin on the routed wires, in the repair after detailed routing, is the next thing to try.
 
+First sign-off, flow 102aa62
+----------------------------
+
+``signoff run signoff/ordesa_mce.toml --record -j 4`` ran on the routed layout of flow 102aa62 (RTL 2522a49, the router's own result without the ECO stage) at commit 29aba8a, from 05:43 to 07:01 UTC. The deck's main rules took 38 minutes on four cores. Its output is in runs/signoff-102aa62.txt and its report in runs/signoff-102aa62.json, both copied from the run, and the recorded figures are in runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Result
+     - Figure
+   * - DRC (main rules), LVS, routing, grid
+     - pass
+     - 0 markers of 590 rules, LVS 10 of 10, 0 supply pins cut off
+   * - static drop
+     - pass
+     - 0.137% on VDD, 0.136% on VSS against 3%
+   * - power
+     - pass
+     - 162.3 mW at the typical corner on the workload (clock 48.1 mW)
+   * - clocks
+     - pass
+     - slew 104 ps against 150 ps at typical, port registers within 0.213 ns of the mean at slow
+   * - function, equivalence, gate-level simulation, coverage, crossings
+     - pass
+     -
+   * - mutants
+     - open
+     - 25 of 30 against 26
+   * - antenna
+     - fail
+     - one net, ratio 519.97 against 200 (net65683 into lane 3's ``_27438_/A2``)
+   * - setup
+     - open
+     - -2.417 ns at the slow corner, 975 of 31,269 endpoints
+   * - hold
+     - open
+     - -0.058 ns at the fast corner, 30 endpoints
+   * - slew, capacitance, fanout
+     - open
+     - 5 SRAM input pins over the slew limit, 8 read registers over 600 fF, 54 clock buffers over a fanout of 8
+
+DRC and clocks failed only because the pending list still held rows of the first layout under which nothing failed, and those rows are gone. The antenna net is the one that the route stage's five rounds left. The router's check reported it at a mux4 in lane 2 (``_29903_/A2``), and the sign-off at a gate of the same net in lane 3.
+
+The setup misses are those that the RTL frozen at 73cd815 registers in the lanes::
+
+    u_regs.cfg_addr[9]$_DFFE_PP_ -> g_lane[2].u_lane.g_set[1].u_oy.u_gate.u_cell/GATE   -2.417
+    u_sched.engine_empty$_DFF_PN1_ -> g_lane[0].u_lane.coefficient[63]$_DFF_P_           -2.136
+    g_lane[1].u_lane.part_carry[5]$_DFF_P_ -> u_reduce.tsum_q[17]$_DFF_P_                -0.219
+
+The hold misses are the bank pin registers into SRAM address pins (``u_bank_even.pin_address[4]`` into the odd bank's ``A_ADDR[4]``, -0.058 ns). The fanout misses are the roots of gated branches: the tree builder hangs all of a compact branch's cluster buffers on the branch's root buffer, 16 or 32 of them, and the clock tree of the RTL frozen at 73cd815 has 52 such roots. The ECO stage now gives each of them one more level with the loads split by place (flow/clock_fanout.tcl). The slew and capacitance misses are signal nets that the ECO stage's repair_design takes.
+
 State of the runs
 -----------------
 
