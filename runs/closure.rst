@@ -497,6 +497,47 @@ The setup misses are those that the RTL frozen at 73cd815 registers in the lanes
 
 The hold misses are the bank pin registers into SRAM address pins (``u_bank_even.pin_address[4]`` into the odd bank's ``A_ADDR[4]``, -0.058 ns). The fanout misses are the roots of gated branches: the tree builder hangs all of a compact branch's cluster buffers on the branch's root buffer, 16 or 32 of them, and the clock tree of the RTL frozen at 73cd815 has 52 such roots. The ECO stage now gives each of them one more level with the loads split by place (flow/clock_fanout.tcl). The slew and capacitance misses are signal nets that the ECO stage's repair_design takes.
 
+Views of flow 102aa62
+---------------------
+
+``make do-views`` built the hand-off views from the same routed database (flow 102aa62 without the ECO stage) at commit 29aba8a in 19 minutes 14 seconds, each openroad session on two threads. scripts/check_views passed with no fault, scripts/scan_shift shifted every one of the eight chains (187 flops on ``ring_clk``, 2,144 or 2,145 on ``clk``), and scripts/check_liberty found every figure within 5% of flat timing at the same corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, figure
+     - Slow, Liberty against flat (ns)
+     - Fast, Liberty against flat (ns)
+   * - ``pose_in_valid`` setup
+     - 1.264, 1.264
+     - 0.174, 0.174
+   * - ``pose_in_valid`` hold
+     - 1.606, 1.606
+     - 0.811, 0.810
+   * - ``pose_in_data[100]`` setup
+     - -1.563, -1.563
+     - -0.832, -0.831
+   * - ``pose_in_data[100]`` hold
+     - 1.752, 1.752
+     - 0.901, 0.901
+   * - ``ring_in_data[3]`` setup
+     - 2.360, 2.360
+     - 0.915, 0.920
+   * - ``ring_in_data[3]`` hold
+     - -0.310, -0.310
+     - -0.101, -0.101
+   * - ``pose_in_ready`` clock to output
+     - 3.381, 3.334
+     - 1.489, 1.470
+   * - ``pose_out_data[150]`` clock to output
+     - 4.151, 4.100
+     - 1.806, 1.785
+   * - ``ring_out_valid`` clock to output
+     - 1.121, 1.075
+     - 0.467, 0.447
+
+The negative setup figures at the pins are the model's own checks against the port budgets of constraints/func.sdc, and they equal flat timing. These views are of RTL 2522a49 and are not the hand-off views.
+
 State of the runs
 -----------------
 
