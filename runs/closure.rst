@@ -536,7 +536,7 @@ Views of flow 102aa62
      - 1.121, 1.075
      - 0.467, 0.447
 
-The negative setup figures at the pins are the model's own checks against the port budgets of constraints/func.sdc, and they equal flat timing. These views are of RTL 2522a49 and are not the hand-off views.
+The figures are setup and hold times at the pins, not slacks. A negative setup time means that the path from the pin to its register is shorter than the clock's insertion delay there. These views are of RTL 2522a49 and are not the hand-off views.
 
 State of the runs
 -----------------
