@@ -42,8 +42,13 @@ proc split_clock_fanout {limit buffer_cell} {
       }
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
       set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
-      insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $group -location $location \
-        -buffer_name clock_fanout_buffer -net_name clock_fanout
+      set buffer [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $group -location $location \
+        -buffer_name clock_fanout_buffer -net_name clock_fanout]
+
+      # The new net takes the root's double spacing, which the tree gives
+      # only to root nets, and the router then dropped it for congestion.
+      set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+      [sta::sta_to_db_net $output] setNonDefaultRule NULL
       incr added
     }
     incr split
