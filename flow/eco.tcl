@@ -41,7 +41,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_fanout.tcl]
-split_clock_fanout 8 sg13g2_buf_16
+split_clock_fanout 8 sg13g2_buf_8
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
