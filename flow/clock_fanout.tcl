@@ -3,7 +3,8 @@
 # branch's sinks are close together it hangs all of their cluster buffers on
 # that root: 46 roots drove 16 buffers and 6 drove 32 after the tree, against
 # the cells' limit of 8. Each such net gets one more level, with the loads
-# split by place into groups of at most the limit.
+# split by place into groups of at most the limit. The new nets and the
+# roots that they split carry no non-default rule.
 proc clock_load_groups {pins limit} {
   if {[llength $pins] <= $limit} {
     return [list $pins]
@@ -45,12 +46,16 @@ proc split_clock_fanout {limit buffer_cell} {
       set buffer [insert_buffer -buffer_cell $buffer_cell -net $net -load_pins $group -location $location \
         -buffer_name clock_fanout_buffer -net_name clock_fanout]
 
-      # The new net takes the root's double spacing, which the tree gives
-      # only to root nets, and the router then dropped it for congestion.
       set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
       [sta::sta_to_db_net $output] setNonDefaultRule NULL
       incr added
     }
+
+    # The root keeps only a few short connections. With their double spacing
+    # kept, the incremental global route of a routed block worked on
+    # overflow in the lanes for over an hour and dropped the rule on these
+    # roots itself (GRT-0273).
+    $db_net setNonDefaultRule NULL
     incr split
   }
   utl::info FLW 986 "$split clock nets over a fanout of $limit, $added buffers added"
