@@ -85,20 +85,21 @@ utl::info FLW 984 "$offenders signal nets named in the router's violations"
 # nets on SRAM pins and ports
 # Their pins lie off the routing grid, and the router cannot read back its own
 # jogs onto them from the database (DRT-1010, non-orthogonal wire), which
-# stopped the first ECO route on 49 such nets. They are routed again as well.
+# stopped the first ECO route on 49 such nets and a later one on an SRAM's
+# clock net. They are routed again as well.
 set edge_nets 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
     dict set touched [$net getName] $net
     incr edge_nets
   }
 }
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
   dict set touched [$net getName] $net
   incr edge_nets
 }
