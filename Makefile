@@ -3,12 +3,13 @@ SHELL := /bin/bash
 
 # Runs repeat only with a pinned thread count, and yosys-abc hangs on a long TMPDIR.
 # Synthesis through placement run on FRONT_CORES, the clock tree on
-# BACK_CORES, detailed routing, the ECO stage and the final stage on
-# ROUTE_CORES, and each stage's hash holds its own count. Detailed routing is
+# BACK_CORES, routing and the final stage on ROUTE_CORES, the ECO stage on
+# ECO_CORES, and each stage's hash holds its own count. Detailed routing is
 # most of a pass (four and a half hours on eight threads for the first route).
 FRONT_CORES := 4
 BACK_CORES ?= 6
 ROUTE_CORES ?= 10
+ECO_CORES ?= 6
 export TMPDIR := /tmp
 
 FLOW_BUILD := $(CURDIR)/build/flow
@@ -23,6 +24,7 @@ ORFS_ANY := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS := $(ORFS_ANY) NUM_CORES=$(FRONT_CORES)
 ORFS_BACK := $(ORFS_ANY) NUM_CORES=$(BACK_CORES)
 ORFS_ROUTE := $(ORFS_ANY) NUM_CORES=$(ROUTE_CORES)
+ORFS_ECO := $(ORFS_ANY) NUM_CORES=$(ECO_CORES)
 
 # The RTL files by name and content; design.json's bench entries leave the
 # netlist as it is.
@@ -100,7 +102,7 @@ route: cts
 # repairs on the routed and extracted database, from the router's own result
 # (5_3_fillcell.odb) into 5_route.odb, so that the stage can run again
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(ROUTE_CORES),$(ECO_ARGS))
+	$(call stage,eco,$(ECO_INPUTS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(ECO_CORES),$(ECO_ARGS))
 
 # The ECO stage writes over 5_route.odb, so without ECO the router's own
 # result is copied back first.
