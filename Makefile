@@ -231,7 +231,8 @@ UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/
 
 # proofs that surviving mutants change no output, each also run on a changed
 # copy that must fail; some minutes, so outside CI
-FORMAL_TESTS := tests/unit/age_clamp.sh tests/unit/above_y_mask.sh tests/unit/idle_slot.sh
+FORMAL_TESTS := tests/unit/age_clamp.sh tests/unit/above_y_mask.sh tests/unit/idle_slot.sh tests/unit/row_reload.sh \
+	tests/unit/read_through.sh
 
 .PHONY: formal
 formal:

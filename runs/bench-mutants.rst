@@ -208,14 +208,25 @@ Three survivors have a proof in ``make formal``. tests/formal/mutant_equiv.sh bu
 
 The proof of 4 lets slot1 differ, with the lane choice, bank loads and address registers that it steers, and holds every other register, every output of both units and every pin that the SRAM acts on to equality. It rests on one assumption about the macro, stated in tests/formal/sram_pins.sv: the SRAM takes its address and enables only with A_MEN high and its data only in a write, as the kit's model does. Mutant 4 therefore changes A_ADDR only while A_MEN is low.
 
-The other three survivors have no proof. A block output can't change under inputs that the specification allows for any of them, for the reasons below.
+The other three survivors have no proof of that kind. A block output can't change under inputs that the specification allows for any of them, for the reasons below. Survivors 24 and 8 have proofs of a narrower scope, described in the next section.
 
-Mutant 24 sets the fire bit of stage DF2C (row values of passes 0 to 2) in residue 7 of lane 1, besides residues 0, 5 and 10. The fire bit has a reader: it enables the clock of ``row_base``, ``row_step`` and ``row_v``, which then also load in residue 7. Only multiplier 2 reads these registers, in residues 1, 6 and 11, each one cycle after a DF2C load for the same pass. The extra value is held in residues 8 to 10 and replaced at the end of residue 10, because the engine empties only after an output in residue 2, and a core reset in between leaves these unreset registers as undefined as any earlier reset does. On mce_lane alone an engine_empty that rises in residue 8 lets a held cycle read the extra value, so a proof needs the scheduler's rule for engine_empty as an assumption. None was written.
+Mutant 24 sets the fire bit of stage DF2C (row values of passes 0 to 2) in residue 7 of lane 1, besides residues 0, 5 and 10. The fire bit has a reader: it enables the clock of ``row_base``, ``row_step`` and ``row_v``, which then also load in residue 7. Only multiplier 2 reads these registers, in residues 1, 6 and 11, each one cycle after a DF2C load for the same pass. The extra value is held in residues 8 to 10 and replaced at the end of residue 10, because the engine empties only after an output in residue 2, and a core reset in between leaves these unreset registers as undefined as any earlier reset does. On mce_lane alone an engine_empty that rises in residue 8 lets a held cycle read the extra value, so the proof takes the scheduler with the lane.
 
-Mutant 8 raises A_REN of plate 2's odd bank with every load, so a map write also reads the word through, and the bank's output register takes the written word two cycles after the grant. Grants fall in residues 0, 1, 2 and 7, so the register holds that word in residues 3, 4, 5 and 10. A lane loads its cell registers from a bank only in its own read slot, one cycle after its own read reloaded the register, and a map read returns three cycles after its own read. A proof needs the lanes' slot timing and was not attempted.
+Mutant 8 raises A_REN of plate 2's odd bank with every load, so a map write also reads the word through, and the bank's output register takes the written word two cycles after the grant. Grants fall in residues 0, 1, 2 and 7, so the register holds that word in residues 3, 4, 5 and 10. A lane that serves a pose loads its cell registers from a bank only in its own read slot, one cycle after its own read reloaded the register, and a map read returns three cycles after its own read. The proof covers the scheduler and the crossbar.
 
 Mutant 11 removes the reset of the first stage of the ring node's ``ack`` synchroniser, so ``ack_sync`` can rise one ring cycle earlier after a ring reset: between the third and fourth ``ring_clk`` edge after ``ring_rst_n`` rises, if ``ack`` was high at the second edge. At 133 MHz the core drops ``ack`` within 4 ``clk`` cycles of ``ring_rst_n`` falling and raises it only for a new request, so within the minimum reset length of 160 ns it is low at that edge. With the core clock slowed to 100 ns, as some bench runs use, a ring reset of 160 ns while ``ack`` is high, followed by a request for the node whose first byte arrives at the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, is taken and answered by the frozen design and dropped without a reply by the mutant. That case lies outside the specification, whose minimum reset length is derived at 133 MHz.
 
 The map-grant mutant lets a grant through in the one cycle in which ``mem_stop`` is high and ``core_rst_n`` not yet low. That grant's bank access is cleared by ``mem_stop``, its read delay, request state and ``ack`` are reset in the next cycle, and its response register is reloaded before any later ``ack``. No output changes in simulation, where ``ack`` is set and reset at the same instant. In silicon ``ack`` would pulse for the reset tree's delay, and the ring node could answer a map write as done that never reached the SRAM, so the term guards a crossing that a zero-delay bench can't observe.
 
 The bench checks that ``pose_out_data`` and ``pose_out_tag`` hold while ``pose_out_valid`` is low, from the first output after a core reset on. The specification states nothing about ``ring_out_data`` while ``ring_out_valid`` is low, so the bench has no such check. The RTL holds it then and clears it in a ring reset.
+
+Proofs for survivors 24 and 8
+-----------------------------
+
+The proofs of mutant_equiv.sh prove each register's next value equal, so they can't accept a register that loads in a cycle of its own and is overwritten before it is read. tests/formal/mutant_induct.sh builds the two netlists in the same way but takes each gated clock as an enable of the registers behind it (the kit's clock gate as a latch and an AND gate, tests/formal/clock_gate_latch.sv, which yosys ``formalff -declockgate`` rewrites). Named signals may differ, and a small module bound into the unit compares them only in the cycles in which they must agree. The remaining pairs are proved together by induction over time (``equiv_struct``, ``equiv_simple`` and ``equiv_induct`` over up to four cycles). The first four cycles from a start of zeros are checked with sby (``abc bmc3``), and a rule that the induction assumes is first proved by induction on the unchanged netlist (``sat -tempinduct``). Both checks are part of every run.
+
+Mutant 24 (tests/unit/row_reload.sh) was proved on mce_sched with mce_lane as lane 1 (tests/formal/sched_lane.sv), with the other lanes' plates and head events free. The row registers and the DF2C fire bit may differ, and tests/formal/row_watch.sv compares the row values in every cycle except lane residues 8 to 10 of a running engine. The induction assumes the lane's frame rule (its residue equals the scheduler's unless the engine is empty), which was proved in 28 s. All 13,993 matches were proved, 92 of them (the row values and the operands of multiplier 2) by the induction, in 5 min 17 s for this copy alone. The changed copy clears the fire bit of residue 5 instead, so that multiplier 2 reads in residue 6 the row values of the pass before, and it leaves the same 92 matches unproved. The test runs both copies side by side and took 7 min 46 s on the shared machine (14 min of processor time). The core reset is applied in the first cycle only. A core reset in residues 8 to 10 leaves the two row registers different, and lane 1's partials then differ in the first interval after the next accepted pose, for age 1, which holds no pose then. That case rests on the argument above and is not proved.
+
+Mutant 8 (tests/unit/read_through.sh) was proved on mce_sched with mce_xbar (tests/formal/sched_xbar.sv and the SRAM model of tests/formal/sram_pins.sv). The copy takes the change through a parameter that only plate 2's odd bank sets. The read path of that bank, the odd banks' words and the map read data may differ, and tests/formal/bank_watch.sv compares every bank's output register in the cycle after a read loaded it. All 3,412 matches were proved, 65 of them by the induction. With the read pin of that bank held low instead, a read no longer loads the register, and 65 matches stay unproved. Both runs took 43 s together. The cycle after the load is when a map read takes the word (``map_rvalid``, with ``map_addr`` held through the request as the register block does) and when a lane takes it in stage X1 or X2, three cycles after its slot in A1 or A2. A lane also loads its cell registers in X1 and X2 when its age holds no pose, and in every held cycle of an empty engine, without a read of its own, and it can then take the written word where the frozen design gives an older one. Those values serve only ages without a pose, but that no block output depends on them needs the lanes, the reduction tree and the output stage together, and was not proved.
+
+``make formal`` runs all five proofs in 13 min 25 s, with at most two proof runs at a time.
