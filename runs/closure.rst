@@ -538,11 +538,72 @@ Views of flow 102aa62
 
 The figures are setup and hold times at the pins, not slacks. A negative setup time means that the path from the pin to its register is shorter than the clock's insertion delay there. These views are of RTL 2522a49 and are not the hand-off views.
 
+ECO stage on flow 102aa62
+-------------------------
+
+flow/eco.tcl ran on the router's own result of flow 102aa62 (5_3_fillcell.odb) three times, on four threads, and none of the runs reached a routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Edits
+     - Where it stopped
+   * - 1
+     - repair only: setup -2.417 to -0.125 ns (262 cells sized up, 84 pin swaps), 121 hold buffers, 173 buffers for slew, capacitance and fanout; 2,423 nets rerouted
+     - the router's first iteration, on DRT-1010 (non-orthogonal wire) for 49 nets on SRAM pins and south ports, whose wires it had drawn itself and could not read back
+   * - 2
+     - as run 1, with the clock roots over a fanout of 8 split (54 roots, 120 sg13g2_buf_16), and the nets on SRAM pins and ports routed again; 9,361 nets rerouted
+     - the incremental global route took about an hour and dropped the non-default rule on 60 clock nets for overflow (GRT-0273); the router then stopped on DRT-1010 for an SRAM's clock net
+   * - 3
+     - as run 2, with sg13g2_buf_8, no non-default rule on the split roots and the new nets, and clock nets on SRAM pins routed again; 8,049 nets rerouted
+     - the incremental global route took 25 minutes with no overflow; the router's first iteration ended on 2,849,433 violations in 58 minutes, and the run was stopped
+
+The repair before routing was alike in every run (run 3: 1,475 setup endpoints, -2.417 to -0.115 ns by sizing 311 cells up and swapping pins on 79, with the estimate of the new nets missing, EST-0027; 151 hold buffers to +0.050 ns; 15,329 um of legalisation). The violations of run 3 lie everywhere, mostly shorts on Metal3 to Metal5 and minimum area on Metal2::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing      493      0  64207      0   9919      0  54348      0   6037
+    Min Area             0      0 377241      0  95039      0  63482      0   2296
+    Short                0      9  84335     23 728957     41 667890    101 687216
+
+The wire length stayed at 16.48 m against 16.15 m of the routed block, so the router did not route the block twice. Its count rose from none at 20% of the first iteration to 744,306 at 30%, in run 2 as well, so the cause is not the rule change of run 3. It was not found. The next step is the same stage with no edit at all, which tells whether the router's reading of a routed block from the database is the fault or the edits are. Until then the ECO stage cannot close a layout, and closure runs on the route stage's own repair. The fanout split (flow/clock_fanout.tcl) stands on its own: on the clock database of the RTL frozen at 73cd815 it left no clock net over 8 loads (52 roots, 116 buffers).
+
+Route of the frozen RTL
+-----------------------
+
+The clock database of flow 73cd815 was routed with the route stage of commit 8d6329a on ten threads (ROUTE_CORES), with antenna repair at a 30% margin after detailed routing as well (flow/detail_route.tcl). Global routing took 895 s and again had no overflow; its antenna repair inserted 535 diodes and 784 jumpers. Detailed routing reached no violation at its 41st iteration, 133 minutes after it started (78,483 after the first iteration, 1,869 after the fourth, 2 from the 20th to the 38th). The antenna rounds after it, each with the router started again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets within 30% of the limit or over it
+     - Diodes inserted
+     - Router violations after its first iteration, then iterations to none
+   * - 1
+     - 150
+     - 250
+     - 14,692, then 41
+   * - 2
+     - 30
+     - 43
+     - 3,995, then 3
+   * - 3
+     - 8
+     - 11
+     - 2,363, then 4
+   * - 4
+     - 5
+     - 7
+     - 1,454, running
+
+The margin makes the first round larger than the first layout's (180 nets over the limit, 373 diodes), and the later rounds smaller. Round 1's router spent most of its iterations on two to four Metal2 spacing violations between a signal net and the root of a gated clock branch in lane 1, as the first route did.
+
 State of the runs
 -----------------
 
 When this record was written:
 
-- The frozen RTL (73cd815) had its databases through the clock tree and global routing (flow 73cd815, route stage of 369ecdc, six threads), and its detailed route had run two iterations (78,483 and 27,214 violations after them, 25 to 30 minutes each on six threads, against 17 on eight for flow 102aa62). A first start of that route, before the antenna margin, was stopped after its first iteration. A later session restarts the route stage from the clock database, which ``make route`` does on its own where the cache is kept.
-- The route of flow 102aa62 was done (no router violation, one antenna violation), fill was placed, and its final report and GDS were running. Its ECO stage and sign-off had not run.
-- Not run on either layout: the ECO stage through detailed routing, ``make views`` with scripts/check_views and scripts/check_liberty, and ``signoff run signoff/ordesa_mce.toml --record``, whose deck takes over two hours on this die.
+- The frozen RTL (73cd815) was in the fourth antenna round of its route stage (route stage of commit 8d6329a, ten threads), with the clock database of flow 73cd815 unchanged. Its final stage (``make final``, without the ECO stage) and ``signoff run signoff/ordesa_mce.toml --record`` follow the route and had not run. Where the cache is kept, ``make final`` goes on from the routed stage; the route stage's inputs have not changed since it started.
+- Flow 102aa62 is done: GDS, the recorded sign-off (SIGNOFF FAIL: antenna, and two stale pending rows; setup, hold, electrical and mutants open) and the hand-off views with their checks.
+- The ECO stage has not reached a routed database on any layout (section ECO stage on flow 102aa62). Its diagnosis is the next step for the closure of setup and hold.
