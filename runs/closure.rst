@@ -595,15 +595,15 @@ The clock database of flow 73cd815 was routed with the route stage of commit 8d6
    * - 4
      - 5
      - 7
-     - 1,454, running
+     - 1,454, then 4
 
-The margin makes the first round larger than the first layout's (180 nets over the limit, 373 diodes), and the later rounds smaller. Round 1's router spent most of its iterations on two to four Metal2 spacing violations between a signal net and the root of a gated clock branch in lane 1, as the first route did.
+After the fourth round neither the router nor the antenna check found a violation (``drt_antennas.log`` and ``5_route_drc.rpt`` empty). The route stage took 18,228 s on ten threads, against 16,102 s on eight for flow 102aa62, which kept one antenna violation after five rounds. The margin makes the first round larger than the first layout's (180 nets over the limit, 373 diodes), and the later rounds smaller. Round 1's router spent most of its iterations on two to four Metal2 spacing violations between a signal net and the root of a gated clock branch in lane 1, as the first route did.
 
 State of the runs
 -----------------
 
 When this record was written:
 
-- The frozen RTL (73cd815) was in the fourth antenna round of its route stage (route stage of commit 8d6329a, ten threads), with the clock database of flow 73cd815 unchanged. Its final stage (``make final``, without the ECO stage) and ``signoff run signoff/ordesa_mce.toml --record`` follow the route and had not run. Where the cache is kept, ``make final`` goes on from the routed stage; the route stage's inputs have not changed since it started.
+- The frozen RTL (73cd815) was routed with no router or antenna violation (route stage of commit 8d6329a, ten threads), and its final stage (``make final``, without the ECO stage) was running; ``signoff run signoff/ordesa_mce.toml --record`` follows it. Where the cache is kept, ``make final`` goes on from the routed stage.
 - Flow 102aa62 is done: GDS, the recorded sign-off (SIGNOFF FAIL: antenna, and two stale pending rows; setup, hold, electrical and mutants open) and the hand-off views with their checks.
 - The ECO stage has not reached a routed database on any layout (section ECO stage on flow 102aa62). Its diagnosis is the next step for the closure of setup and hold.
