@@ -604,6 +604,6 @@ State of the runs
 
 When this record was written:
 
-- The frozen RTL (73cd815) was routed with no router or antenna violation (route stage of commit 8d6329a, ten threads), and its final stage (``make final``, without the ECO stage) was running; ``signoff run signoff/ordesa_mce.toml --record`` follows it. Where the cache is kept, ``make final`` goes on from the routed stage.
+- The frozen RTL (73cd815) was routed with no router or antenna violation (route stage of commit 8d6329a, ten threads), and its final stage (``make final``, without the ECO stage) wrote the GDS in 604 s. ``signoff run signoff/ordesa_mce.toml --record -j 14`` was running on it. Where the cache is kept, ``make final`` goes on from the routed stage.
 - Flow 102aa62 is done: GDS, the recorded sign-off (SIGNOFF FAIL: antenna, and two stale pending rows; setup, hold, electrical and mutants open) and the hand-off views with their checks.
 - The ECO stage has not reached a routed database on any layout (section ECO stage on flow 102aa62). Its diagnosis is the next step for the closure of setup and hold.

@@ -2,7 +2,7 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 is within 0.010 ns of setup after the clock tree and its repair, with hold met at both corners, and it is routed with no router or antenna violation; its final stage was running when these figures were written, so it has no GDS and no sign-off run yet. The ECO stage has not yet routed a repaired block (runs/closure.rst). Unless a row names another run, layout figures are those of the sign-off of flow 102aa62.
+The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 is within 0.010 ns of setup after the clock tree and its repair, with hold met at both corners, and it is routed with no router or antenna violation; its final stage has written the GDS (604 s), and its recorded sign-off was running when these figures were written. The ECO stage has not yet routed a repaired block (runs/closure.rst). Unless a row names another run, layout figures are those of the sign-off of flow 102aa62.
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
@@ -52,7 +52,7 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`), built and checked on the routed block of flow 102aa62; the first layout and flow 102aa62 to GDS, with the recorded sign-off of flow 102aa62 (DRC, LVS, routing, static drop, power, clocks and function pass); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
-- The frozen RTL's layout (flow 73cd815): its placement misses the placed bound by 0.131 ns (map read data into the register block), setup after the tree is 0.010 ns short with placement parasitics and 0.451 ns short with global-route parasitics, and hold is 0.217 ns short with global-route parasitics at the SRAM address and data pins. It is routed with no router or antenna violation after four antenna rounds; its final stage was running when these figures were written, and its GDS, hand-off views and sign-off have not been run (runs/closure.rst).
+- The frozen RTL's layout (flow 73cd815): its placement misses the placed bound by 0.131 ns (map read data into the register block), setup after the tree is 0.010 ns short with placement parasitics and 0.451 ns short with global-route parasitics, and hold is 0.217 ns short with global-route parasitics at the SRAM address and data pins. It is routed with no router or antenna violation after four antenna rounds; its final stage has written the GDS, and its sign-off was running and its hand-off views had not been built when these figures were written (runs/closure.rst).
 - The ECO stage (flow/eco.tcl, `make final ECO=1`) repairs setup and hold on the extracted block, splits clock roots over a fanout of 8 and routes the changed nets again, but on flow 102aa62 its router's first iteration ended on 2,849,433 violations, with the cause not found, so no repaired block has been routed.
 - The sign-off of flow 102aa62 (RTL 2522a49): setup, hold, slew, capacitance, clock fanout and one antenna net, each listed with its figure in signoff/pending.
 - Mutants: 24 of 30 against 26 (runs/bench-mutants.rst).
@@ -69,7 +69,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
     make ci
 
-runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 9de1287 with an empty HOME passed every step in 41 minutes, over the 20 minutes aimed at: synthesis 284 s, the floorplan 115 s (708 s before scan replacement stopped reading back constraints that name removed buffers) and timing-driven global placement 1,098 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
+runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit ecd4f1d with an empty HOME passed every step in 40 minutes 36 seconds (41 minutes at 9de1287), over the 20 minutes aimed at: synthesis 284 s, the floorplan 115 s (708 s before scan replacement stopped reading back constraints that name removed buffers) and timing-driven global placement 1,098 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on six), runs the whole sign-off on it, and then the project's own checks on the final database.
 
