@@ -7,8 +7,8 @@ SHELL := /bin/bash
 # ECO_CORES, and each stage's hash holds its own count. Detailed routing is
 # most of a pass (four and a half hours on eight threads for the first route).
 FRONT_CORES := 4
-BACK_CORES ?= 6
-ROUTE_CORES ?= 10
+BACK_CORES ?= 8
+ROUTE_CORES ?= 12
 ECO_CORES ?= 6
 export TMPDIR := /tmp
 
@@ -34,8 +34,8 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl
 	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/regions.tcl flow/region_check.tcl flow/pdn.tcl flow/grid_check.tcl \
 	flow/scan_replace.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/backend.mk flow/global_place_pre.tcl flow/global_place.tcl flow/scan_enable_tree.tcl flow/place.tcl flow/buffer_trees.tcl flow/check.tcl flow/scan_stitch.tcl
-CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl
-ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/antennas.tcl flow/detail_route.tcl
+CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl flow/clock_fanout.tcl flow/rc.tcl
+ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/rc.tcl flow/antennas.tcl flow/detail_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/clock_fanout.tcl
 # The ECO stage runs only with ECO=1; its detailed routing is not yet proven
 # on a full layout. ECO goes into the hashes of the eco and final stages only,

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] clock_fanout.tcl]
 
 # tree
 # Both clock pins are on the west edge and the strip is 4.5 times as long as
@@ -21,6 +23,12 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# clock nets over the fanout limit
+# The tree hung 16 or 32 cluster buffers on the root of 52 gated branches of
+# the frozen RTL's layout, against the cells' fanout limit of 8. Each such
+# root gets one more level here, before the tree's timing is repaired.
+split_clock_fanout 8 sg13g2_buf_8
 estimate_parasitics -placement
 
 # long clock nets

@@ -14,3 +14,19 @@ set_global_routing_layer_adjustment Metal5 0.05
 # Antenna repair with a margin runs once the routes exist. It is set here
 # rather than with the flow's settings, which the earlier stages hash.
 set ::env(POST_GLOBAL_ROUTE_TCL) [file join [file dirname [info script]] antennas.tcl]
+
+# parasitics that correlate with the sign-off's extraction (flow/rc.tcl)
+source [file join [file dirname [info script]] rc.tcl]
+
+# timing repair on the global routes
+# The frozen RTL's layout went to detailed routing with the clock-tree stage's
+# repair alone, on the platform's parasitics, and its setup fell from -0.026 ns
+# on the placement estimate to -1.922 ns at the sign-off, recovery to
+# -0.614 ns. With parasitics that correlate, the global routes get the flow's
+# own repair of slew, capacitance, setup and hold, kept 10% inside the limits.
+set ::env(SKIP_INCREMENTAL_REPAIR) 0
+set ::env(SLEW_MARGIN) 10
+set ::env(CAP_MARGIN) 10
+# The global routes' estimate still ran 0.02 to 0.26 ns above the sign-off on
+# its ten worst endpoints, so setup is repaired to 0.1 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.1
