@@ -568,6 +568,11 @@ The repair before routing was alike in every run (run 3: 1,475 setup endpoints, 
 
 The wire length stayed at 16.48 m against 16.15 m of the routed block, so the router did not route the block twice. Its count rose from none at 20% of the first iteration to 744,306 at 30%, in run 2 as well, so the cause is not the rule change of run 3. It was not found. The next step is the same stage with no edit at all, which tells whether the router's reading of a routed block from the database is the fault or the edits are. Until then the ECO stage cannot close a layout, and closure runs on the route stage's own repair. The fanout split (flow/clock_fanout.tcl) stands on its own: on the clock database of the RTL frozen at 73cd815 it left no clock net over 8 loads (52 roots, 116 buffers).
 
+Two probes on the routed database of the RTL frozen at 73cd815 (5_2_route.odb) narrow the cause down. Each is an openroad session of its own on three or four threads.
+
+- The router alone: 19 signal nets (every 8,000th) lose their wires and ``detailed_route`` runs with nothing else changed. Pin access took 10.5 minutes on four threads, and the first iteration ended in 10.2 minutes on 1,439 violations (Metal spacing 673 on Metal1, 728 on Metal2 and 18 on Metal3; 17 shorts) with the wire length unchanged at 15.64 m, the scale of the route stage's antenna rounds (1,454 to 14,692), rising from none at 20% to 403 at 30%, 733 at 60%, 1,082 at 80% and 1,436 at 100%, the same steps as the ECO run's but a five-hundredth of their size. The probe was stopped in the second iteration. Reading a routed block from the database is therefore not the fault.
+- The incremental global route alone, in a fresh session as the ECO stage runs it: with the same 19 nets removed, ``global_route -start_incremental`` and ``-end_incremental -allow_congestion`` took 13 s and changed the guides of none of 1,586 sampled untouched nets.
+
 Route of the frozen RTL
 -----------------------
 
@@ -598,6 +603,117 @@ The clock database of flow 73cd815 was routed with the route stage of commit 8d6
      - 1,454, then 4
 
 After the fourth round neither the router nor the antenna check found a violation (``drt_antennas.log`` and ``5_route_drc.rpt`` empty). The route stage took 18,228 s on ten threads, against 16,102 s on eight for flow 102aa62, which kept one antenna violation after five rounds. The margin makes the first round larger than the first layout's (180 nets over the limit, 373 diodes), and the later rounds smaller. Round 1's router spent most of its iterations on two to four Metal2 spacing violations between a signal net and the root of a gated clock branch in lane 1, as the first route did.
+
+Sign-off of the frozen RTL's layout
+-----------------------------------
+
+``signoff run signoff/ordesa_mce.toml --record -j 14`` ran on the routed layout of the RTL frozen at 73cd815 (route stage of 8d6329a, final stage without the ECO stage) at commit 1634d37, from 12:22 to 13:14 UTC. Its output is in runs/signoff-73cd815.txt and its report in runs/signoff-73cd815.json, both copied from the run, and its figures in runs/signoff.csv. Verdict: SIGNOFF FAIL, 26 checks passed; antenna failed only on its pending row, which no longer had a violation under it (the row is removed); slack, electrical and mutants open; frozen, rebuilt, levels and record not applicable.
+
+.. list-table:: By class, the two recorded runs
+   :header-rows: 1
+
+   * - Class
+     - Flow 102aa62 (RTL 2522a49), run at 29aba8a
+     - RTL 73cd815, run at 1634d37
+     - Fix between them, and its cause
+   * - Setup, func, slow corner
+     - -2.417 ns, 975 endpoints; xbar +0.755, reduce -0.219
+     - -1.922 ns, 852 endpoints, -212.1 ns in all; xbar -0.073, reduce -0.031, broadcast +0.319
+     - RTL 73cd815 registers the configuration and engine_empty paths in the lanes, which were the worst of 102aa62. The rest is the estimate's gap (next section)
+   * - Recovery, func, slow corner
+     - met
+     - -0.614 ns, 169 endpoints, the core reset stage into lane coefficient registers
+     - see next section: the reset's buffer tree kept buf_1 drivers on 100 to 300 fF
+   * - Hold, fast corner
+     - -0.058 ns, 30 endpoints, bank pin registers into SRAM A_ADDR
+     - -0.066 ns, 20 endpoints, pose_in_data into u_reduce's input register
+     -
+   * - Slew
+     - 5 SRAM A_DIN and A_ADDR pins, 0.660 ns against 0.595 ns
+     - 4 pins, two clock-gate enables in lane 2, 2.639 ns against 2.507 ns
+     - the SRAM pins are met after the tree stage's 30% margin; the enables moved with the routed wires
+   * - Capacitance
+     - 8 bank read registers, 628.6 fF against 600 fF
+     - 6 pins: a placement buffer at 627.4 fF against 600 fF, an output buffer and four hold and placement buffers at up to 322.2 fF against 300 fF
+     -
+   * - Fanout
+     - 54 clock roots of gated branches at 16 or 32
+     - 52 clock roots at 16 or 32
+     - not yet in the tree stage; flow/clock_fanout.tcl now runs there
+   * - Clocks
+     - pass: slew 104 ps typical, port skew 0.213 ns
+     - pass: slew 95.4 ps typical (at most 150), port skew 0.261 ns slow, 0.181 ns typical (at most 0.5)
+     -
+   * - Antenna
+     - 1 net at ratio 519.97 against 200
+     - 0 nets
+     - repair with a 30% margin after detailed routing (flow/detail_route.tcl)
+   * - DRC (main rules), LVS, routing
+     - pass
+     - pass: 590 rules, 0 opens, 0 shorts, 652,161 instances compared
+     -
+   * - Static drop
+     - 0.137% VDD, 0.136% VSS
+     - 0.123% VDD, 0.158% VSS (at most 3%)
+     -
+   * - Power, typical corner, workload
+     - 162.3 mW
+     - 165.2 mW
+     -
+   * - Size
+     - pass
+     - 109,240 cells, buffers and ties aside (at most 165,000)
+     -
+   * - Mutants
+     - 25 of 30
+     - 24 of 30 against 26 (pending row mutants)
+     -
+
+The worst setup path starts at the crossbar's registered map address (u_xbar.map_address[5], an sg13g2_sdfrbpq_1 driving 258 fF at 1.63 ns of slew), runs through three sg13g2_buf_1 fanout buffers, an inverter driving 271 fF, and placement buffers of drive 1 on nets of 131 fF, into u_regs' response register::
+
+     2  257.8137    1.6254    1.3966    4.6111 ^ u_xbar.map_address[5]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     3  123.1778    0.7825    0.9757    5.5868 ^ fanout74142/X (sg13g2_buf_1)
+     5  270.8912    1.3861    1.2611    7.9456 v u_xbar._864_/Y (sg13g2_inv_1)
+     1  131.3033    0.8299    0.7656   10.4661 ^ place61274/X (sg13g2_buf_1)
+                                       11.8579   data arrival time
+                                       -1.9218   slack (VIOLATED)
+
+The recovery path has the same form: the core reset stage through a buf_4 on 850 fF and eight buf_1 stages on 22 to 215 fF, 7.0 ns from the stage to the lane register's RESET_B.
+
+Parasitics of the flow against the sign-off
+-------------------------------------------
+
+The same netlist and placement timed with the flow's placement estimate and the platform's parasitics gave -0.026 ns of setup (TNS -0.03 ns) where the sign-off's extraction gave -1.922 ns; the worst path's nets were estimated at 184, 159 and 65 fF against 258, 271 and 131 fF extracted. The global routes of the same layout (5_1_grt.odb) estimated -0.536 ns. So the tree stage's repair sized the block for wires a third lighter than routed, and no stage repaired on routed wires.
+
+flow/rc_fit/ measures the gap (its README gives the commands). On 2,760 signal nets (every twentieth), the extraction's wire capacitance was 1.395 times the placement estimate in all (1.17 on nets estimated under 5 fF, 1.48 over 100 fF) and 1.53 times the global route's (1.91 over 100 fF). A least-squares fit of the extracted capacitance on each net's routed length per layer from the final DEF (R2 0.988) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Routed length of the sample, um
+     - Fit, fF/um
+     - Platform value, fF/um
+   * - Metal2
+     - 49,828
+     - 0.1736
+     - 0.1691
+   * - Metal3
+     - 129,095
+     - 0.2264
+     - 0.1828
+   * - Metal4
+     - 95,187
+     - 0.1871
+     - 0.1665
+   * - Metal5
+     - 194,565
+     - 0.2544
+     - 0.0857
+
+Metal5 carries 41% of the length and has three times the platform's capacitance, which explains why the global route's estimate, which knows the layers, fell furthest behind on long nets. flow/rc.tcl takes the fitted values per layer for global-route estimates, 1.395 times the platform's value (0.2414 fF/um) for placement estimates, and the sign-off's via resistance (20 ohm on Via1 to Via4); clock nets keep the platform's values, whose estimate of the tree's insertion delay was 0.4 ns above the extraction's (3.63 against 3.21 ns at the worst path's launch register). The sign-off times all three corners on the one extraction (its three SPEF files are the same), so the file does not scale by corner.
+
+With flow/rc.tcl the final netlist estimates at -1.738 ns on placement and -1.899 ns on its global routes (5_1_grt.odb), against -1.922 ns at the sign-off. Per endpoint, placement minus extraction has a median of -0.199 ns (10th percentile -0.932, 90th +0.017) and the estimate fails 924 of the 1,013 endpoints that the extraction fails; global route minus extraction has a median of -0.227 ns (-0.565, +0.121) and fails 974 of 1,014. The estimates now err to the pessimistic side, the global route's within a quarter nanosecond. The tree stage estimates with these values, and the route stage repairs slew, capacitance, setup (to a 0.1 ns margin) and hold on the global routes before detailed routing (commit e1169d2).
 
 State of the runs
 -----------------

@@ -20,6 +20,7 @@ unit-placement-1,2522a49 with the flow of 3024aed and its fixes (GPL_TIMING_DRIV
 unit-placement-2,2522a49 with the flow of 102aa62,clock tree; global route of 1c3a365 without overflow; detailed routing running,-0.978 func after the tree (-0.345 placed),-29.9 func after the tree (-2.6 placed),0.074 func after the tree at the slow corner (0.028 clock stage),19 edges at 102aa62; 0 at 1c3a365,not routed,1762893 at synthesis,1.836 after the tree (1.837 placed),0.335 after the tree (0.621 placed),,closure.rst
 first-route-102aa62,2522a49 with the flow of 102aa62 (rebuilt at 29aba8a on eight threads),detailed route (0 violations at iteration 33; antenna repair rounds after it),-0.978 func after the tree (-0.345 placed),-29.9 func after the tree,0.074 func after the tree at the slow corner,0 edges,0 router violations before antenna repair,1762540 at synthesis,1.836 after the tree (1.837 placed),0.335 after the tree (0.621 placed),no such group,closure.rst
 closure-rtl-form-2,81c9647 with the flow of 6557bae,clock tree,-0.743 func after the tree (-0.445 placed),,0.046 clock stage,not routed,not routed,1782491 at synthesis,1.707 after the tree (1.740 placed),0.319 after the tree (0.576 placed),0.960 after the tree (1.487 placed),closure.rst
-frozen-73cd815,73cd815 with the flow of 73cd815 and the route stage of 8d6329a (ten threads),detailed route with 0 router violations and 0 antenna violations after four antenna rounds (18228 s); final stage running,-0.010 func after the tree (-0.507 placed; -0.451 with global-route parasitics),-0.0 func after the tree (-4.5 placed; -46.1 global route),+0.068 slow and +0.049 fast after the tree (-0.208 slow and -0.217 fast with global-route parasitics),0 edges,0 router violations; 0 antenna violations,1791344 at synthesis,1.682 after the tree (1.967 placed; 2.244 global route),0.544 after the tree (0.367 placed; 0.359 global route),1.315 after the tree (1.586 placed; 1.037 global route),closure.rst
+frozen-73cd815,73cd815 with the flow of 73cd815 and the route stage of 8d6329a (ten threads),detailed route with 0 router violations and 0 antenna violations after four antenna rounds (18228 s); final stage 604 s; recorded sign-off in row signoff-73cd815,-0.010 func after the tree (-0.507 placed; -0.451 with global-route parasitics),-0.0 func after the tree (-4.5 placed; -46.1 global route),+0.068 slow and +0.049 fast after the tree (-0.208 slow and -0.217 fast with global-route parasitics),0 edges,0 router violations; 0 antenna violations,1791344 at synthesis,1.682 after the tree (1.967 placed; 2.244 global route),0.544 after the tree (0.367 placed; 0.359 global route),1.315 after the tree (1.586 placed; 1.037 global route),closure.rst
 signoff-102aa62,2522a49 with the flow of 102aa62 (sign-off at 29aba8a),routed to GDS without the ECO stage; recorded sign-off,-2.417 func slow at sign-off,-398.8 func slow at sign-off,-0.058 func fast at sign-off,0 edges,0 markers (main rules); 1 antenna net,2687800 in the final layout (sign-off),0.755 at sign-off,-0.219 at sign-off,no such group,signoff-102aa62.txt
 eco-102aa62,2522a49 with the flow of 102aa62 and flow/eco.tcl of 9eb2c37,ECO stage: repair done; detailed routing stopped at 2849433 violations after its first iteration,-0.115 func slow after the repair (estimated; -2.417 before),-3.0 after the repair (estimated),+0.050 after the repair (estimated; -0.088 before),no overflow in the incremental global route,2849433 router violations (stopped),,,,,closure.rst
+signoff-73cd815,73cd815 with the flow of 1634d37 (route stage of 8d6329a; sign-off at 1634d37),routed to GDS without the ECO stage; recorded sign-off,-1.922 func slow at sign-off (recovery -0.614),-212.1 func slow at sign-off,-0.066 func fast at sign-off,0 edges,0 markers (main rules); 0 antenna nets,2679900 in the final layout (sign-off),-0.073 at sign-off,-0.031 at sign-off,0.319 at sign-off,signoff-73cd815.txt
