@@ -572,6 +572,9 @@ Two probes on the routed database of the RTL frozen at 73cd815 (5_2_route.odb) n
 
 - The router alone: 19 signal nets (every 8,000th) lose their wires and ``detailed_route`` runs with nothing else changed. Pin access took 10.5 minutes on four threads, and the first iteration ended in 10.2 minutes on 1,439 violations (Metal spacing 673 on Metal1, 728 on Metal2 and 18 on Metal3; 17 shorts) with the wire length unchanged at 15.64 m, the scale of the route stage's antenna rounds (1,454 to 14,692), rising from none at 20% to 403 at 30%, 733 at 60%, 1,082 at 80% and 1,436 at 100%, the same steps as the ECO run's but a five-hundredth of their size. The probe was stopped in the second iteration. Reading a routed block from the database is therefore not the fault.
 - The incremental global route alone, in a fresh session as the ECO stage runs it: with the same 19 nets removed, ``global_route -start_incremental`` and ``-end_incremental -allow_congestion`` took 13 s and changed the guides of none of 1,586 sampled untouched nets.
+- The same with 8,142 nets removed (every twentieth), about as many as the ECO run rerouted: 11 s, and again no guide of 1,586 sampled untouched nets changed. Removing wires alone makes no net dirty for the global router, so those nets keep their old guides; in the ECO run the global router's 25 minutes went to the nets of new, resized and moved cells.
+
+The fault therefore lies with the nets that the ECO stage's edits create or change, or with their new guides, which these probes do not exercise. Neither probe changes a cell.
 
 Route of the frozen RTL
 -----------------------
