@@ -718,11 +718,43 @@ Metal5 carries 41% of the length and has three times the platform's capacitance,
 
 With flow/rc.tcl the final netlist estimates at -1.738 ns on placement and -1.899 ns on its global routes (5_1_grt.odb), against -1.922 ns at the sign-off. Per endpoint, placement minus extraction has a median of -0.199 ns (10th percentile -0.932, 90th +0.017) and the estimate fails 924 of the 1,013 endpoints that the extraction fails; global route minus extraction has a median of -0.227 ns (-0.565, +0.121) and fails 974 of 1,014. The estimates now err to the pessimistic side, the global route's within a quarter nanosecond. The tree stage estimates with these values, and the route stage repairs slew, capacitance, setup (to a 0.1 ns margin) and hold on the global routes before detailed routing (commit e1169d2).
 
+Route with correlated parasitics
+-------------------------------
+
+Commit e1169d2 reruns the tree and route stages of the RTL frozen at 73cd815 from the same placement (``make route``, tree stage on eight threads, route stage on twelve), with the estimates of flow/rc.tcl, the clock roots split in the tree stage and the flow's repair on the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS / TNS, slow corner
+     - Hold WNS
+     - Notes
+   * - tree built, before repair (placement estimate, flow/rc.tcl)
+     - -2.582 ns / -2,363.9 ns
+     - -1.350 ns
+     - 52 clock roots split with 116 sg13g2_buf_8 (FLW-0986); 11 long clock nets given 43 buffers (FLW-0980)
+   * - after the tree stage's repair
+     - -0.282 ns / -16.3 ns; xbar +0.599, reduce +0.001, broadcast +0.201
+     - +0.039 ns
+     - repair_timing stopped at its bound (RSZ-0062) after repairing half of 1,815 endpoints; 1,447 hold buffers
+   * - global routes, before their repair
+     - -0.532 ns (1,977 endpoints within the 0.1 ns margin)
+     - 
+     - no overflow on any layer (51.1% of the derated resources)
+   * - after the repair on the global routes
+     - +0.096 ns, 4 endpoints within the margin
+     - +0.050 ns
+     - 534 cells sized up, 295 buffers, 211 pin swaps, 3 buffers removed, 364 hold buffers; 2 slew and 1 capacitance repairs; 15,378 um of legalisation
+
+On the old estimates the same steps gave -0.010 ns after the tree and -0.451 ns on the global routes with no repair there, and -1.922 ns at the sign-off. The global routes' antenna repair inserted 530 diodes and 811 jumpers (535 and 784 before). Detailed routing started at 16:05 UTC.
+
 State of the runs
 -----------------
 
 When this record was written:
 
-- The frozen RTL (73cd815) was routed with no router or antenna violation (route stage of commit 8d6329a, ten threads), and its final stage (``make final``, without the ECO stage) wrote the GDS in 604 s. ``signoff run signoff/ordesa_mce.toml --record -j 14`` was running on it. Where the cache is kept, ``make final`` goes on from the routed stage.
-- Flow 102aa62 is done: GDS, the recorded sign-off (SIGNOFF FAIL: antenna, and two stale pending rows; setup, hold, electrical and mutants open) and the hand-off views with their checks.
-- The ECO stage has not reached a routed database on any layout (section ECO stage on flow 102aa62). Its diagnosis is the next step for the closure of setup and hold.
+- The RTL frozen at 73cd815 has a routed layout (route stage of 8d6329a) with its recorded sign-off at 1634d37 (section Sign-off of the frozen RTL's layout), and its hand-off views built by ``make do-views`` (runs/views-73cd815.rst).
+- The route with correlated parasitics (commit e1169d2, previous section) was in detailed routing. Where the cache is kept, ``make final`` and ``make signoff`` go on from it.
+- Flow 102aa62 is done: GDS, the recorded sign-off and the hand-off views with their checks.
+- The ECO stage has not reached a routed database on any layout; the probes above clear the router and the incremental global route taken alone.
