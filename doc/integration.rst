@@ -3,7 +3,7 @@ Ordesa-MCE integration
 
 Ordesa-MCE is a hard macro that corrects the six-axis pose of one wafer stage. It sits in a strip between the head receiver to the north and the servo-link framer to the south, and the ASIC carries two copies, one per stage. This manual gives what the chip needs to place, supply, clock, reset, time and test the block. Ports, the pose format and the register ring are specified in Ordesa-MCE interface, and the floorplan and clocking in Ordesa-MCE specification.
 
-The block is not signed off. The layout of the frozen RTL has been placed and clocked but not routed, so every layout figure below comes from the first layout (RTL 8fb704c, run record First layout) and is marked so. The views of the final layout will replace them, and so will the figures here.
+The block is not signed off. The layout figures below are of the routed layout of the RTL frozen at 73cd815, taken from its recorded sign-off at commit 1634d37 (run record Closure of the frozen RTL, section Sign-off of the frozen RTL's layout), from its views (run record Views of the frozen RTL's layout) and from scripts/clock_report. Setup (-1.922 ns), recovery (-0.614 ns), hold (-0.066 ns) and the electrical limits on slew, capacitance and clock fanout are still open on that layout, each with its figure in signoff/pending. scripts/integration_figures writes the tables of figures into doc/integration_figures.rst, each row naming the run that it comes from, so that the next layout replaces them by running it again.
 
 Views
 -----
@@ -32,79 +32,29 @@ Views
    * - ordesa_mce_scan_chains.tsv, ordesa_mce_scan_order.tsv
      - scan chains with their ports, clock and length, and the order of their flip-flops
 
+The platform's extraction rules are nominal only. Both SPEF views hold one extraction of the final database with these rules, with every capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast corner and the resistance left as extracted. The sign-off extracts the same database with the same rules and times all three of its corners on that one nominal extraction. Its three SPEF files differ only in their capacitance unit (``*C_UNIT`` 1.12 PF at slow, 1 PF at typical and 0.88 PF at fast), so its timer scales the capacitance by the same factors. On the 73cd815 layout the views' and the sign-off's parasitics agree net for net in capacitance and resistance (run record Views of the frozen RTL's layout). scripts/clock_report reads the final stage's own nominal extraction (6_final.spef) unscaled at both corners.
+
 Placement
 ---------
 
-The block is placed in orientation R0 only, with its long side east to west, so that the pose-in pins face the head receiver and the pose-out pins face the servo-link framer. A mirrored copy would move the pose windows to the other half of their edges.
+The block is placed in orientation R0 only, with its long side east to west, so that the pose-in pins face the head receiver and the pose-out pins face the servo-link framer. A mirrored copy would move the pose windows to the other half of their edges. The layout keeps the frozen outline of Ordesa-MCE specification, Floorplan.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin-outline
+   :end-before: .. end-outline
 
-   * - Item
-     - Width (um)
-     - Height (um)
-     - Source
-   * - die, frozen outline
-     - 5034.96
-     - 1118.88
-     - Ordesa-MCE specification, Floorplan
-   * - core, frozen outline
-     - 4999.20
-     - 1081.08
-     - Ordesa-MCE specification, Floorplan
-   * - die, first layout
-     - 4643.73
-     - 1031.94
-     - LEF of the first layout
-   * - core margin, sides
-     - 17.76
-     -
-     - both layouts
-   * - core margin, top and bottom
-     -
-     - 18.90
-     - both layouts
+The block needs no halo. Its cells stay inside its core, so the core margins above keep its wells farther from any row of the chip than the 1.8 um that the kit's NW.b1 asks, and its pins lie on the outline. The chip may place its own cells up to the outline and must keep the three pin windows reachable on Metal3 and Metal4 from the neighbours.
 
-The block needs no halo. Its cells stay inside its core, so the core margins keep its wells 17.76 um or more from any row of the chip, against the 1.8 um that the kit's NW.b1 asks, and its pins lie on the outline. The chip may place its own cells up to the outline and must keep the three pin windows reachable on Metal3 and Metal4 from the neighbours.
-
-The abstract obstructs Metal1 to Metal5 over the drawn extent of the block, which in the first layout runs from x = 0 to 4625.76 um at full height. On TopMetal1 only the supply straps are drawn, and they are the block's pins, so the 35.6 um between neighbouring straps is free. TopMetal2 is not used by the block anywhere and belongs to the chip, whose TopMetal2 straps may cross the block and drop onto its TopMetal1 straps.
+The abstract obstructs Metal1 to Metal5 over the extent in the table. On TopMetal1 only the supply straps are drawn, and they are the block's pins, so the space between neighbouring straps (see Supply) is free. TopMetal2 is not used by the block anywhere and belongs to the chip, whose TopMetal2 straps may cross the block and drop onto its TopMetal1 straps.
 
 Pin windows
 -----------
 
-Pins stand on the outline, 1 um deep and 0.2 um wide. The pin order files list every pin of the two neighbour edges with its layer and centre.
+Pins stand on the outline. The pin order files list every pin of the two neighbour edges with its layer and centre, and the abstract gives the west edge. The pose-in pins lie on the west half of the north edge and the pose-out pins on the east half of the south edge.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Neighbour
-     - Ports
-     - Pins
-     - Layer
-     - First layout: span (um), pitch (um)
-     - Frozen floorplan: pitch (um)
-   * - north, west half
-     - head receiver
-     - ``pose_in_tag``, ``pose_in_data``, then ``pose_in_valid`` and ``pose_in_ready`` at the east end (frozen floorplan; first in the row in the first layout)
-     - 202
-     - Metal4
-     - x = 852.00 to 2202.72, 6.72
-     - 8.16
-   * - south, east half
-     - servo-link framer
-     - ``pose_out_valid``, ``pose_out_tag``, ``pose_out_data``
-     - 201
-     - Metal4
-     - x = 2444.64 to 3788.64, 6.72
-     - 8.16
-   * - west
-     - chip: ring, clocks, resets, scan
-     - all other signal ports
-     - 40
-     - Metal3
-     - y = 376.74 to 655.20, 7.14
-     - 7.14
+.. include:: integration_figures.rst
+   :start-after: .. begin-pins
+   :end-before: .. end-pins
 
 The pose-in window lies between the first and second SRAM of the north row, and the pose-out window between the third and fourth SRAM of the south row. Each is 1841.3 um wide in the frozen floorplan (Ordesa-MCE specification, Floorplan), and its pins keep 20 um from the SRAMs and from the middle of the die.
 
@@ -113,51 +63,26 @@ Supply
 
 The block has one supply, ``VDD`` with ``VSS``, and its pins are the vertical TopMetal1 straps of its grid. The SRAM array supply is joined to ``VDD`` inside the block.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin-supply
+   :end-before: .. end-supply
 
-   * - Pin
-     - Layer
-     - Straps (first layout)
-     - Width (um)
-     - Pitch (um)
-     - Extent (um)
-   * - ``VDD``
-     - TopMetal1
-     - 61, first at x = 68.06
-     - 2.2
-     - 75.6
-     - y = 18.68 to 1013.26
-   * - ``VSS``
-     - TopMetal1
-     - 61, first at x = 30.26
-     - 2.2
-     - 75.6
-     - y = 18.68 to 1013.26
+The specification allows 3% static drop per rail in all, and the drops of the chip's grid and the block's grid add. The block keeps 0.5% of it (6 mV at the typical 1.2 V), and the chip must bring each rail to the block's TopMetal1 straps within the remaining 2.5% (30 mV). The sign-off finds the block's own drop at its typical-corner power with every TopMetal1 pin shape held at the ideal supply:
 
-The specification allows 3% static drop per rail in all, and the drops of the chip's grid and the block's grid add. The block keeps 0.5% of it (6 mV at the typical 1.2 V), and the chip must bring each rail to the block's TopMetal1 straps within the remaining 2.5% (30 mV). The first layout drops 1.3 mV (0.11%) on ``VDD`` and 1.7 mV (0.14%) on ``VSS`` at its typical-corner power, fed at all 61 straps of each rail (sign-off run ``signoff run signoff/ordesa_mce.toml --only power,ir`` at commit ab19463). The block's own sign-off still holds it to the full 3%, so the 0.5% share is checked against its figure by hand until its limits take it.
+.. include:: integration_figures.rst
+   :start-after: .. begin-drop
+   :end-before: .. end-drop
+
+The block's own sign-off still holds it to the full 3%, so the 0.5% share is checked against its figure by hand until its limits take it.
 
 Power
 -----
 
-.. list-table::
-   :header-rows: 1
+The sign-off computes power at the typical corner from the activity of the bench's workload run, a sustained pose stream. Leakage at the slow and fast corners is that of the Liberty views.
 
-   * - Figure
-     - Value
-     - Run
-   * - total, typical corner, pose stream at 7.518 ns
-     - 140.05 mW
-     - first layout, ``signoff run signoff/ordesa_mce.toml --only power,ir`` at ab19463, 29.4 us of the bench's workload run
-   * - of which clock network, internal, switching, leakage, SRAMs
-     - 43.75, 87.35, 52.67, 0.035 and 5.87 mW
-     - same run
-   * - leakage, slow corner
-     - 165.1 uW
-     - first layout, Liberty view of ``make do-views``
-   * - leakage, fast corner
-     - 75.6 uW
-     - first layout, Liberty view of ``make do-views``
+.. include:: integration_figures.rst
+   :start-after: .. begin-power
+   :end-before: .. end-power
 
 Glitch power is not counted, since the activity comes from a simulation without cell delays. Each copy draws its own power, so the ASIC's two engines draw twice this in the same workload.
 
@@ -180,38 +105,17 @@ Clocks
      - 40 ns (25 MHz)
      - asynchronous to ``clk``
 
-Each clock enters on the west edge and runs east through the block's own tree. Its insertion delay is in the Liberty models as the clock-tree path of the pin. The pin capacitances and insertion delays of the first layout are below, from the Liberty views of ``make do-views`` (without derates, ideal edge at the pin) and from scripts/clock_report on the final database with its extracted parasitics (run record First layout).
+Each clock enters on the west edge and runs east through the block's own tree. Its insertion delay is in the Liberty models as the clock-tree path of the pin. The pin capacitances and insertion delays are below, from the Liberty views (without derates, ideal edge at the pin) and from scripts/clock_report on the final database (6_final.odb) with the final stage's extraction (6_final.spef). The clock report counts the sg13g2_buf_4 that the constraints put at each clock pin, which the models leave out, so its arrivals come later than the models' clock-tree paths.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin-clocks
+   :end-before: .. end-clocks
 
-   * - Clock
-     - Corner
-     - Pin capacitance (pF)
-     - Clock-tree path, Liberty (ns)
-     - Insertion, min / mean / max, clock report (ns)
-   * - ``clk``
-     - slow
-     - 0.158
-     - 3.32 to 4.04
-     - 3.495 / 3.726 / 4.009
-   * - ``clk``
-     - fast
-     - 0.130
-     - 1.51 to 1.83
-     - 1.626 / 1.737 / 1.899
-   * - ``ring_clk``
-     - slow
-     - 0.167
-     - 1.06 to 1.26
-     - 1.300 / 1.345 / 1.437
-   * - ``ring_clk``
-     - fast
-     - 0.137
-     - 0.50 to 0.60
-     - 0.599 / 0.627 / 0.685
+The port budgets below count from the mean clock arrival at the block's own registers, not from its clock pin. The chip's clock tree must therefore feed the block's clock pin early by the block's insertion delay, so that the registers of the head receiver, the servo-link framer and the ring neighbours are clocked at the block's mean arrival. Any difference between the two comes off the port budget in full. The block's own port registers must lie within a window around the mean, which the sign-off checks at every corner in the functional mode:
 
-The port budgets below count from the mean clock arrival at the block's own registers, not from its clock pin. The chip's clock tree must therefore feed the block's clock pin early by the block's insertion delay, so that the registers of the head receiver, the servo-link framer and the ring neighbours are clocked at the block's mean arrival. Any difference between the two comes off the port budget in full. The block's own port registers lie within 0.5 ns (``clk``) and 1.2 ns (``ring_clk``) of the mean, which the sign-off checks, and the first layout holds them within 0.195 ns and 0.092 ns at the slow corner (run record First layout).
+.. include:: integration_figures.rst
+   :start-after: .. begin-spread
+   :end-before: .. end-spread
 
 Each clock pin must be driven at least as strongly as by sg13g2_buf_4, the driver that the block was timed with.
 
@@ -267,9 +171,23 @@ The block is constrained to the budgets below, in both modes (constraints by clo
      - none
      - one core period from pin to register (see Resets)
 
-The Liberty models carry the block's side of these paths in the functional mode. They have no arcs at ``scan_en`` and ``test_mode``, which that mode holds low, and only a setup arc at ``rst_n`` and ``ring_rst_n``, so shift is timed with the SDC of the shift mode on the netlist and SPEF. The models are written without derates and without clock uncertainty, so the chip's timing must apply its own 5% derates and uncertainty to them. An output pin's capacitance in the models is that of the block's own wire to the pin, up to 0.104 pF on ``scan_out`` and 0.047 pF on ``ring_out``, and the clock-to-output tables are made for a load that includes it. A timer that leaves it out reads the ring outputs short: 1.611 ns against 1.770 ns of flat timing for ``ring_out_valid`` at the slow corner of the first layout.
+The Liberty models carry the block's side of these paths in the functional mode. They have no arcs at ``scan_en`` and ``test_mode``, which that mode holds low, and only a setup arc at ``rst_n`` and ``ring_rst_n``, so shift is timed with the SDC of the shift mode on the netlist and SPEF. The models are written without derates and without clock uncertainty, so the chip's timing must apply its own 5% derates and uncertainty to them. An output pin's capacitance in the models is that of the block's own wire to the pin, and the clock-to-output tables are made for a load that includes it. On the 73cd815 layout the largest are on ``pose_out_data``, where 53 output buffers stand near the output registers in the middle of the strip rather than at their pins (run record Views of the frozen RTL's layout).
 
-scripts/check_liberty compares setup and hold at three inputs and clock to output at three outputs of each model with flat timing of the final database, its SPEF and the functional constraints. On the first layout all 18 figures agree within 2.5% (run record Views of the first layout).
+.. include:: integration_figures.rst
+   :start-after: .. begin-outputs
+   :end-before: .. end-outputs
+
+A timer that leaves the pin's own capacitance out reads the outputs short, as ``ring_out_valid`` shows against flat timing at its 10 fF load:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin-loads
+   :end-before: .. end-loads
+
+scripts/check_liberty compares setup and hold at three inputs and clock to output at three outputs of each model with flat timing of the final database, the view's SPEF and the functional constraints. Every figure must agree within 5%:
+
+.. include:: integration_figures.rst
+   :start-after: .. begin-agreement
+   :end-before: .. end-agreement
 
 Register ring
 -------------
@@ -281,33 +199,11 @@ The ring's 20 ns budget each way lets a byte cross the die between two nodes in 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains, stitched by location and read back from the final database into the scan views. Chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops. Shift runs both clocks at 40 ns (25 MHz) with ``test_mode`` and ``scan_en`` high. ``scan_en`` also opens every clock gate, and ``test_mode`` takes both resets from their pins past the synchronisers. In function both are low. ``scan_out`` is driven from the last flip-flop of its chain. The flow now puts a buffer beside every scan pin, which the first layout still lacks at nine of them.
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by location and read back from the final database into the scan views. Chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops. Shift runs both clocks at 40 ns (25 MHz) with ``test_mode`` and ``scan_en`` high. ``scan_en`` also opens every clock gate, and ``test_mode`` takes both resets from their pins past the synchronisers. In function both are low. ``scan_out`` is driven from the last flip-flop of its chain through a buffer beside its pin.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Scan in
-     - Scan out
-     - Clock
-     - Flip-flops (first layout)
-   * - 0
-     - ``scan_in[0]``
-     - ``scan_out[0]``
-     - ``ring_clk``
-     - 187
-   * - 1, 3, 5
-     - ``scan_in[1]``, ``[3]``, ``[5]``
-     - ``scan_out[1]``, ``[3]``, ``[5]``
-     - ``clk``
-     - 1756 each
-   * - 2, 4, 6, 7
-     - ``scan_in[2]``, ``[4]``, ``[6]``, ``[7]``
-     - ``scan_out[2]``, ``[4]``, ``[6]``, ``[7]``
-     - ``clk``
-     - 1757 each
-
-The first layout has 12,483 flip-flops. The frozen RTL has 15,199 in its synthesis with the units kept, in chains of 187 (``ring_clk``) and 2,144 or 2,145 (``clk``) flip-flops after stitching by location (placement by unit, flow of commit 102aa62), so the chains of the final layout are longer (Ordesa-MCE specification, Size).
+.. include:: integration_figures.rst
+   :start-after: .. begin-scan
+   :end-before: .. end-scan
 
 Two copies
 ----------
