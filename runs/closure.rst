@@ -714,7 +714,7 @@ flow/rc_fit/ measures the gap (its README gives the commands). On 2,760 signal n
      - 0.2544
      - 0.0857
 
-Metal5 carries 41% of the length and has three times the platform's capacitance, which explains why the global route's estimate, which knows the layers, fell furthest behind on long nets. flow/rc.tcl takes the fitted values per layer for global-route estimates, 1.395 times the platform's value (0.2414 fF/um) for placement estimates, and the sign-off's via resistance (20 ohm on Via1 to Via4); clock nets keep the platform's values, whose estimate of the tree's insertion delay was 0.4 ns above the extraction's (3.63 against 3.21 ns at the worst path's launch register). The sign-off times all three corners on the one extraction (its three SPEF files are the same), so the file does not scale by corner.
+Metal5 carries 41% of the length and has three times the platform's capacitance, which explains why the global route's estimate, which knows the layers, fell furthest behind on long nets. flow/rc.tcl takes the fitted values per layer for global-route estimates, 1.395 times the platform's value (0.2414 fF/um) for placement estimates, and the sign-off's via resistance (20 ohm on Via1 to Via4); clock nets keep the platform's values, whose estimate of the tree's insertion delay was 0.4 ns above the extraction's (3.63 against 3.21 ns at the worst path's launch register). The sign-off's three SPEF files hold the same nominal extraction under different capacitance units (``*C_UNIT`` 1.12 PF at the slow corner, 1 PF typical, 0.88 PF fast), so the extracted capacitances above, read from the slow file, already carry the slow corner's factor of 1.12: nominal, the fit is 0.155, 0.202, 0.167 and 0.227 fF/um, and the placement ratio 1.245. An earlier reading of the files compared their net sections only and took them for one extraction at every corner; flow/rc.tcl was written on that reading and uses the slow-corner values at the fast corner too, which puts its fast-corner wire capacitance 27% above the sign-off's (1.12 / 0.88), and its comment says the sign-off does not scale by corner. At the fast corner that slows the estimated data paths and so flatters hold; the hold repair keeps a 0.05 ns margin. The values and the comment are to be corrected (fast corner at 0.88 / 1.12 of the fitted values) with the next run of the tree stage, which the change reruns. The slow corner, which the setup comparison below uses, is as the sign-off's.
 
 With flow/rc.tcl the final netlist estimates at -1.738 ns on placement and -1.899 ns on its global routes (5_1_grt.odb), against -1.922 ns at the sign-off. Per endpoint, placement minus extraction has a median of -0.199 ns (10th percentile -0.932, 90th +0.017) and the estimate fails 924 of the 1,013 endpoints that the extraction fails; global route minus extraction has a median of -0.227 ns (-0.565, +0.121) and fails 974 of 1,014. The estimates now err to the pessimistic side, the global route's within a quarter nanosecond. The tree stage estimates with these values, and the route stage repairs slew, capacitance, setup (to a 0.1 ns margin) and hold on the global routes before detailed routing (commit e1169d2).
 
