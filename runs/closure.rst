@@ -576,6 +576,13 @@ Two probes on the routed database of the RTL frozen at 73cd815 (5_2_route.odb) n
 
 The fault therefore lies with the nets that the ECO stage's edits create or change, or with their new guides, which these probes do not exercise. Neither probe changes a cell.
 
+Two further probes (flow/eco.tcl's steps in a session of their own on three threads, from the final routed database of the route stage of 8d6329a) take the stage's edits one at a time and stop in the router's first iteration, whose count the ECO run had at 744,306 by 30%:
+
+- No edit: fillers removed, detailed placement (no cell moved), the 3,184 nets on SRAM pins and ports unwired as the stage does, and the incremental global route (nothing dirty). The first iteration stood at 698 violations at 30% and 50%.
+- The clock roots split (52 nets, 116 sg13g2_buf_8), then as above: 2,376 nets of new or moved cells and 5,518 unwired in all; the incremental global route took 183 s and ended with congestion (GRT-0115), and the first iteration stood at 3,779 violations at 30% and 7,275 at 60%.
+
+Neither reproduces the fault, so it lies in the repairs (repair_design, repair_timing for setup and hold), which a third probe takes.
+
 Route of the frozen RTL
 -----------------------
 
