@@ -5,16 +5,25 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
-# The platform's extraction rules are nominal, so each corner scales the
-# capacitance as the sign-off's corners do (12% up at slow, down at fast).
-proc read_routed_parasitics {} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-    write_spef $::env(RESULTS_DIR)/5_eco_$corner.spef
-  }
+# The extractor re-encodes the wires of every net that it measures and does
+# not keep their shapes: in a session of its own on the routed block of the
+# RTL frozen at 73cd815 it turned 6,593,325 wire shapes into 1,339,927. The
+# first ECO runs extracted in this session, so the router then met wires
+# that were no longer the routed ones, which is why their first iteration
+# ended on 2,849,433 violations (runs/closure.rst). The database is written
+# to a copy and measured in a session of its own (flow/eco_extract.tcl), and
+# this session reads the parasitics only.
+set eco_dir [file dirname [file normalize [info script]]]
+proc read_routed_parasitics {tag} {
+  set copy $::env(RESULTS_DIR)/5_eco_$tag.odb
+  write_db $copy
+  set ::env(ECO_EXTRACT_DB) $copy
+  set ::env(ECO_EXTRACT_SPEF) $::env(RESULTS_DIR)/5_eco_$tag
+  exec openroad -exit -no_init -threads $::env(NUM_CORES) \
+    [file join $::eco_dir eco_extract.tcl] >@ stdout 2>@ stderr
+  file delete $copy
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_${tag}_$corner.spef
   }
 }
 
@@ -28,13 +37,33 @@ proc report_slack {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-read_routed_parasitics
+source [file join $eco_dir rc.tcl]
+read_routed_parasitics before
+# Nets that the repairs change are estimated on their incremental global
+# routes (with flow/rc.tcl), the others keep their extracted parasitics;
+# without this the repair estimated new nets with no wire at all (EST-0027).
+est::set_parasitics_src detailed_routing
 report_slack before
 
-# places of the cells before the edits
-set places [dict create]
+# cells and connections before the edits
+proc cell_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set cells [dict create]
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set cells [$inst getName] [cell_state $inst]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set connections [$net getName] [net_pins $net]
 }
 
 # repairs on the routed database
@@ -48,18 +77,30 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 detailed_placement
 check_placement -verbose
 
-# Every net of a new, resized or moved cell loses its wires, so that global
-# and detailed routing take it again; the rest keep theirs.
+# Every net of a new, resized, turned or moved cell loses its wires, and so
+# does every net whose pins changed (a buffer added or taken out, pins
+# swapped), so that global and detailed routing take it again; the rest keep
+# theirs. A cell resized in place keeps its place, so its master is compared
+# as well.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
 }
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $connections $name] && [dict get $connections $name] eq [net_pins $net]} continue
+  if {![dict exists $touched $name]} { incr rewired }
+  dict set touched $name $net
+}
+utl::info FLW 987 "$rewired more nets with changed pins"
 
 # Signal nets in the router's last violations are routed again too. The
 # route of flow 102aa62 ended on six violations on Metal2 between signal
@@ -124,6 +165,7 @@ append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments
+source [file join $eco_dir detail_route.tcl]
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
@@ -137,6 +179,6 @@ if {![design_is_routed]} {
   utl::error FLW 982 "nets left unrouted after the repair"
 }
 
-read_routed_parasitics
-report_slack after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+read_routed_parasitics after
+report_slack after

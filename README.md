@@ -55,7 +55,7 @@ Closed: the specification, the interface and the design review, with the reviews
 Open:
 - The frozen RTL's layout (RTL 73cd815), recorded sign-off at 1634d37: setup -1.922 ns over 852 endpoints, recovery -0.614 ns, hold -0.066 ns at the fast corner, two clock-gate enables over the slew limit, six buffers over their capacitance limit and 52 clock roots over the fanout limit, each in signoff/pending with its figure. The flow's fixes for them (fitted wire estimates, clock roots split in the tree stage, repair on the global routes, commit e1169d2) are in a new route of the same placement, which had not finished when these figures were written (runs/closure.rst, runs/runs.csv).
 - Its placement misses the placed bound by 0.131 ns (map read data into the register block).
-- The ECO stage (flow/eco.tcl, `make final ECO=1`) has not routed a repaired block: on flow 102aa62 its router's first iteration ended on 2,849,433 violations. Given the routed block of RTL 73cd815 with 19 nets removed and nothing else changed, the router ended its first iteration on 1,439 violations, as in the route stage's antenna rounds, so the fault lies in the stage's edits, not yet pinned down (runs/closure.rst).
+- The ECO stage (flow/eco.tcl, `make final ECO=1`) has not routed a repaired block: on flow 102aa62 its router's first iteration ended on 2,849,433 violations. The cause is found: the stage extracted parasitics in its own session, and the extractor re-encodes every routed wire without keeping its shape (6.59 million wire shapes became 1.34 million), so the router met broken wires. The stage now extracts a copy in a session of its own; it has not yet run on a full layout (runs/closure.rst).
 - The hand-off views and doc/integration.rst carry the figures of the routed layout of RTL 73cd815 at its sign-off of 1634d37 (runs/views-73cd815.rst), not yet those of the route with correlated parasitics.
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26 (runs/bench-mutants.rst).
