@@ -583,7 +583,7 @@ Two further probes (flow/eco.tcl's steps in a session of their own on three thre
 
 Neither reproduces the fault. The step that both leave out, and that the stage runs first, is the extraction: flow/eco.tcl measured the routed wires with ``extract_parasitics`` in its own session before editing. A last probe reads the same routed database, counts the wires, extracts with the platform's rules and counts again: 162,834 routed nets with 6,593,325 wire shapes (14,635,096 entries) before, and 1,339,927 shapes (6,626,249 entries) after. The extractor re-encodes the wires of every net that it measures and does not keep their shapes, so the router met wires that were no longer the routed ones. Routing that database with no edit at all stopped in the first iteration on DRT-1010, non-orthogonal wires on pose_out_data[40], pose_out_data[98] and net1142, the error that stopped the first ECO run; the later runs had unwired the SRAM and port nets that carried it, and met the rest as two and a half million violations. The repairs themselves were not probed.
 
-The ECO stage now writes the database to a copy, extracts it in an openroad session of its own (flow/eco_extract.tcl, with the sign-off's cut-layer resistances and corner scaling) and reads only the SPEF files, before the repairs and again after routing, once 5_route.odb is written. Nets that the repairs change are estimated on their incremental global routes with flow/rc.tcl (parasitics source ``detailed_routing``), where the earlier runs gave them no wire at all (EST-0027). The antenna rounds after its routing use the route stage's 30% margin, and a net is rerouted when its cell is new, moved, turned or resized in place, or when its pins changed (buffers added or taken out, pins swapped), where the earlier stage missed cells resized in place and swapped pins. The stage has not yet run on a full layout with these changes.
+The ECO stage now writes the database to a copy, extracts it in an openroad session of its own (flow/eco_extract.tcl, with the sign-off's cut-layer resistances and corner scaling) and reads only the SPEF files, before the repairs and again after routing, once 5_route.odb is written. Nets that the repairs change are estimated on their incremental global routes with flow/rc.tcl (parasitics source ``detailed_routing``), where the earlier runs gave them no wire at all (EST-0027). The antenna rounds after its routing use the route stage's 30% margin, and a net is rerouted when its cell is new, moved, turned or resized in place, or when its pins changed (buffers added or taken out, pins swapped), where the earlier stage missed cells resized in place and swapped pins. flow/eco_extract.tcl alone, run on the routed database of the route stage of 8d6329a, wrote both SPEF files in 3 minutes on two threads, and the flow's constraints timed on them give -1.922 ns of setup at the slow corner, the sign-off's figure, and -0.069 ns of hold at the fast corner (the sign-off's -0.066 ns; the flow's constraints leave scan_en and test_mode free). The stage has not yet run on a full layout with these changes.
 
 Route of the frozen RTL
 -----------------------
