@@ -9,7 +9,7 @@ SHELL := /bin/bash
 FRONT_CORES := 4
 BACK_CORES ?= 8
 ROUTE_CORES ?= 12
-ECO_CORES ?= 6
+ECO_CORES ?= 12
 export TMPDIR := /tmp
 
 FLOW_BUILD := $(CURDIR)/build/flow
