@@ -37,12 +37,15 @@ proc report_slack {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
+# Nets that the repairs change are estimated on their placement (with
+# flow/rc.tcl), the others keep their extracted parasitics; without an
+# estimate the repair gave new nets no wire at all (EST-0027). Estimates on
+# the global routes stopped the repair on the routed block of flow e1169d2:
+# the guides read back from the database did not reach every pin of a
+# changed net (RSZ-0074).
 source [file join $eco_dir rc.tcl]
+estimate_parasitics -placement
 read_routed_parasitics before
-# Nets that the repairs change are estimated on their incremental global
-# routes (with flow/rc.tcl), the others keep their extracted parasitics;
-# without this the repair estimated new nets with no wire at all (EST-0027).
-est::set_parasitics_src detailed_routing
 report_slack before
 
 # cells and connections before the edits
