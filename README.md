@@ -2,7 +2,7 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed with no router or antenna violation, to GDS, and through the recorded sign-off at commit 1634d37 (runs/signoff-73cd815.txt): SIGNOFF FAIL, with 26 checks passing, DRC, LVS, routing, antenna, static drop, power and clocks among them, antenna failing only on a stale pending row, and setup (-1.922 ns), recovery (-0.614 ns), hold (-0.066 ns), slew, capacitance, clock fanout and mutants open. The setup and recovery misses come from the flow's wire estimates, which put the routed wires at a third less capacitance than the sign-off's extraction; the flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes, and the layout with these fixes was being routed when these figures were written (runs/closure.rst). The ECO stage has not yet routed a repaired block. Unless a row names another run, layout figures are those of the sign-off at 1634d37.
+The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed to GDS and through the recorded sign-off twice. The first route (route stage of 8d6329a, run at 1634d37, runs/signoff-73cd815.txt) missed setup by 1.922 ns and recovery by 0.614 ns, because the flow's wire estimates put the routed wires at a third less capacitance than the sign-off's extraction. The flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes, and its route of the same placement (flow e1169d2, run at a58db72, runs/signoff-e1169d2.txt) stands at SIGNOFF FAIL with 27 checks passing, DRC, LVS, routing, antenna, electrical, static drop, power and clocks among them; electrical fails only on a stale pending row, and setup (-0.256 ns on 10 endpoints), hold (-0.136 ns on 27 SRAM data pins) and mutants are open (runs/closure.rst). The ECO stage, which repairs the extracted block and routes the changed nets again, is to close setup and hold. Unless a row names another run, layout figures are those of the sign-off at a58db72.
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
@@ -10,7 +10,7 @@ Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report
 
 ## Targets and results
 
-Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_mce.toml --record -j 14` at commit 1634d37 on the routed layout of the RTL frozen at 73cd815 (route stage of 8d6329a, without the ECO stage; runs/signoff-73cd815.txt, runs/signoff.csv), unless the row names another run. Flow 102aa62 (RTL 2522a49, sign-off at 29aba8a, runs/signoff-102aa62.txt) is named where its figure is the only one. The first layout (RTL 8fb704c, runs/first-layout.rst) is named where its figure is the only one.
+Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_mce.toml --record -j 14` at commit a58db72 on the routed layout of the RTL frozen at 73cd815 with the flow of e1169d2 (without the ECO stage; runs/signoff-e1169d2.txt, runs/signoff.csv), unless the row names another run. The route of 8d6329a (sign-off at 1634d37, runs/signoff-73cd815.txt) and flow 102aa62 (RTL 2522a49, sign-off at 29aba8a) are named where their figure is compared. Flow 102aa62 (RTL 2522a49, sign-off at 29aba8a, runs/signoff-102aa62.txt) is named where its figure is the only one. The first layout (RTL 8fb704c, runs/first-layout.rst) is named where its figure is the only one.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -31,20 +31,20 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 | Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.507 ns in the functional mode, 49 endpoints, TNS -4.5 ns (open: map read data into the register block); `xbar` +1.967, `reduce` +0.367, `broadcast` +1.586 | flow 73cd815 (runs/closure.rst; -0.345 ns for RTL 2522a49 with flow 102aa62) |
 | Setup, slow corner, after the clock tree | met | -0.010 ns in the functional mode, 2 endpoints (open); hold +0.068 ns slow, +0.049 ns fast; `xbar` +1.682, `reduce` +0.544, `broadcast` +1.315 | clock stage, flow 73cd815, placement parasitics (-0.978 ns for RTL 2522a49) |
 | Global routing | no overflow | 0 overflowed edges | flow 73cd815 (runs/closure.rst) |
-| Setup, every mode and corner, final | met | -1.922 ns at the slow corner (852 of 32,184 endpoints, -212.1 ns in all): the crossbar's registered map address through its read-back select into the register block's response register; recovery -0.614 ns on 169 endpoints (core reset stage into lane coefficient registers) | sign-off slack, RTL 73cd815 (open; -2.417 ns for flow 102aa62) |
-| Hold, every mode and corner, final | met | -0.066 ns at the fast corner, 20 endpoints (`pose_in_data` into `u_reduce`'s input register) | sign-off slack, RTL 73cd815 (open) |
-| Group `xbar` | met | -0.073 ns | sign-off, RTL 73cd815 (open) |
-| Group `reduce` | met | -0.031 ns | sign-off, RTL 73cd815 (open) |
-| Group `broadcast` | met | +0.319 ns | sign-off, RTL 73cd815 |
+| Setup, every mode and corner, final | met | -0.256 ns at the slow corner (10 of 32,184 endpoints, -1.361 ns in all), inside lane 1 from its `c_select` register into `part_final_sum`; recovery +0.474 ns | sign-off slack, flow e1169d2 (open; -1.922 ns for the route of 8d6329a, -2.417 ns for flow 102aa62) |
+| Hold, every mode and corner, final | met | -0.136 ns at the fast corner, 27 endpoints (map data registers into SRAM `A_DIN`; -0.126 ns on 2 at the slow corner) | sign-off slack, flow e1169d2 (open) |
+| Group `xbar` | met | +0.368 ns | sign-off, flow e1169d2 |
+| Group `reduce` | met | +0.364 ns | sign-off, flow e1169d2 |
+| Group `broadcast` | met | +0.322 ns | sign-off, flow e1169d2 |
 | Clock tree, port registers within the skew window | 0.5 ns (`clk`), 1.2 ns (`ring_clk`) | 0.195 ns and 0.092 ns from the mean at the slow corner; insertion 3.50 to 4.01 ns, skew 0.51 ns | scripts/clock_report, first layout |
-| Clock slew and port skew | 150 ps; port registers within 0.5 ns (`clk`) and 1.2 ns (`ring_clk`) of the mean | 95.4 ps at the typical corner; 0.261 ns and 0.019 ns at the slow corner | sign-off clocks, RTL 73cd815 |
-| Electrical | Liberty and SDC limits, buffered ports | 2 clock-gate enables in lane 2 over the slew limit (2.639 against 2.507 ns), 6 buffers over their capacitance limit (627.4 fF against 600, up to 322.2 fF against 300), 52 gated-branch clock roots driving 16 or 32 against a fanout of 8 | sign-off electrical, RTL 73cd815 (open) |
-| Routing on Metal1 to Metal5, TopMetal2 untouched, fill cells only | clean | no router violation, 0 of 162,834 signal nets open | sign-off routing, RTL 73cd815 (scripts/check_layout: first layout) |
-| Antennas | none | 0 nets (the pending row of flow 102aa62's one net is stale and is removed) | sign-off antenna, RTL 73cd815 |
-| LVS | clean | pass, 652,161 instances and 163,923 nets compared (the SRAMs are black boxes) | sign-off lvs, RTL 73cd815 |
-| DRC | clean | 0 markers of 590 main rules (the kit's extra rules are not run above 10,000 cells) | sign-off drc, RTL 73cd815 |
-| Power, workload at 7.518 ns | reported | 165.2 mW at the typical corner over 87.1 us of the pose stream | sign-off power, RTL 73cd815 (162.3 mW for flow 102aa62) |
-| Static drop per rail | 3% at most | VDD 1.47 mV (0.123%), VSS 1.90 mV (0.158%), fed at the 66 TopMetal1 pin shapes of each rail | sign-off ir, RTL 73cd815 |
+| Clock slew and port skew | 150 ps; port registers within 0.5 ns (`clk`) and 1.2 ns (`ring_clk`) of the mean | 149.15 ps at the typical corner; 0.164 ns and 0.016 ns at the slow corner | sign-off clocks, flow e1169d2 |
+| Electrical | Liberty and SDC limits, buffered ports | no pin over a slew, capacitance or fanout limit (the pending row of the route of 8d6329a is stale and is removed) | sign-off electrical, flow e1169d2 |
+| Routing on Metal1 to Metal5, TopMetal2 untouched, fill cells only | clean | no router violation, no signal net open | sign-off routing, flow e1169d2 (scripts/check_layout: first layout) |
+| Antennas | none | 0 nets | sign-off antenna, flow e1169d2 |
+| LVS | clean | pass (the SRAMs are black boxes) | sign-off lvs, flow e1169d2 |
+| DRC | clean | 0 markers of 590 main rules (the kit's extra rules are not run above 10,000 cells) | sign-off drc, flow e1169d2 |
+| Power, workload at 7.518 ns | reported | 166.5 mW at the typical corner over 87.1 us of the pose stream | sign-off power, flow e1169d2 (165.2 mW for the route of 8d6329a) |
+| Static drop per rail | 3% at most | VDD 1.73 mV (0.144%), VSS 1.93 mV (0.161%), fed at the 66 TopMetal1 pin shapes of each rail | sign-off ir, flow e1169d2 |
 | Scan chains on the final netlist | every chain shifts | 8 chains (187 flops on `ring_clk`, 2,144 or 2,145 on `clk`) pass | scripts/scan_shift in `make do-views`, flow 102aa62 |
 | Four-state simulation, no control output unknown after reset | pass | pass (573 clk cycles, 6 poses, 3 ring requests) | scripts/four_state_sim, first layout |
 
@@ -53,10 +53,10 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`), built and checked on the routed block of flow 102aa62; the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
-- The frozen RTL's layout (RTL 73cd815), recorded sign-off at 1634d37: setup -1.922 ns over 852 endpoints, recovery -0.614 ns, hold -0.066 ns at the fast corner, two clock-gate enables over the slew limit, six buffers over their capacitance limit and 52 clock roots over the fanout limit, each in signoff/pending with its figure. The flow's fixes for them (fitted wire estimates, clock roots split in the tree stage, repair on the global routes, commit e1169d2) are in a new route of the same placement, which had not finished when these figures were written (runs/closure.rst, runs/runs.csv).
+- The frozen RTL's layout with the flow of e1169d2, recorded sign-off at a58db72: setup -0.256 ns on 10 endpoints inside lane 1 and hold -0.136 ns on 27 SRAM data pins, in signoff/pending with their figures; the ECO stage is to repair them.
 - Its placement misses the placed bound by 0.131 ns (map read data into the register block).
 - The ECO stage (flow/eco.tcl, `make final ECO=1`) has not routed a repaired block: on flow 102aa62 its router's first iteration ended on 2,849,433 violations. The cause is found: the stage extracted parasitics in its own session, and the extractor re-encodes every routed wire without keeping its shape (6.59 million wire shapes became 1.34 million), so the router met broken wires. The stage now extracts a copy in a session of its own; it has not yet run on a full layout (runs/closure.rst).
-- The hand-off views and doc/integration.rst carry the figures of the routed layout of RTL 73cd815 at its sign-off of 1634d37 (runs/views-73cd815.rst), not yet those of the route with correlated parasitics.
+- The hand-off views and doc/integration.rst carry the figures of the route of 8d6329a (sign-off at 1634d37, runs/views-73cd815.rst), not yet those of the route of e1169d2.
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26 (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
