@@ -55,7 +55,7 @@ Closed: the specification, the interface and the design review, with the reviews
 Open:
 - The frozen RTL's layout with the flow of e1169d2, recorded sign-off at a58db72: setup -0.256 ns on 10 endpoints inside lane 1 and hold -0.136 ns on 27 SRAM data pins, in signoff/pending with their figures; the ECO stage is to repair them.
 - Its placement misses the placed bound by 0.131 ns (map read data into the register block).
-- The ECO stage (flow/eco.tcl, `make final ECO=1`) has not routed a repaired block: on flow 102aa62 its router's first iteration ended on 2,849,433 violations. The cause is found: the stage extracted parasitics in its own session, and the extractor re-encodes every routed wire without keeping its shape (6.59 million wire shapes became 1.34 million), so the router met broken wires. The stage now extracts a copy in a session of its own; it has not yet run on a full layout (runs/closure.rst).
+- The ECO stage (flow/eco.tcl, `make final ECO=1`): its first runs broke the routed wires with their own extraction, which is fixed (extraction of a copy in a session of its own). On the route of e1169d2 it now repairs setup to +0.011 ns and hold to +0.050 ns on its estimate and routes the changed nets to no violation in 12 minutes, but its antenna step stops on DRT-0352, congested guides from its own incremental global route (runs/closure.rst).
 - The hand-off views and doc/integration.rst carry the figures of the route of 8d6329a (sign-off at 1634d37, runs/views-73cd815.rst), not yet those of the route of e1169d2.
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26 (runs/bench-mutants.rst).
