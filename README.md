@@ -50,7 +50,7 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`), built and checked on the routed block of flow 102aa62; the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
+Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`), built and checked on the routed block of flow 102aa62; the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the route of the frozen RTL with them, setup within 0.256 ns and recovery, slew, capacitance and fanout met at the sign-off; the integration manual's figures generated from the views and sign-off (scripts/integration_figures); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
 - The frozen RTL's layout with the flow of e1169d2, recorded sign-off at a58db72: setup -0.256 ns on 10 endpoints inside lane 1 and hold -0.136 ns on 27 SRAM data pins, in signoff/pending with their figures; the ECO stage is to repair them.
@@ -72,7 +72,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
     make ci
 
-runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks and the view check on a small block), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit ecd4f1d with an empty HOME passed every step in 40 minutes 36 seconds (41 minutes at 9de1287), over the 20 minutes aimed at: synthesis 284 s, the floorplan 115 s (708 s before scan replacement stopped reading back constraints that name removed buffers) and timing-driven global placement 1,098 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
+runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks, the view check on a small block and the integration figures' check on small views), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 5d8992e with an empty HOME passed every step in 41 minutes 36 seconds (40 minutes 36 seconds at ecd4f1d), run beside the ECO stage on twelve threads, over the 20 minutes aimed at: synthesis 284 s, the floorplan 115 s (708 s before scan replacement stopped reading back constraints that name removed buffers) and timing-driven global placement 1,098 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on six), runs the whole sign-off on it, and then the project's own checks on the final database.
 
