@@ -169,9 +169,42 @@ append_env_var arguments OR_K -or_k 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments
 source [file join $eco_dir detail_route.tcl]
+
+# The global routing inside repair_antennas marks the guides of the nets
+# that it routes again as congested when its grid, rebuilt in this session,
+# overflows, and the router refuses marked guides (DRT-0352): on the route
+# of e1169d2 the stage stopped there after 124 diodes. The incremental global
+# route of this session ends with overflow even with the clock split as its
+# only edit, and marks no guide itself. The marks are taken off, so that the
+# router routes those nets as it routes all others and reports what it
+# cannot resolve.
+proc clear_guide_congestion {} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} { lappend marked $guide }
+    }
+    foreach guide $marked {
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set to_term [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $to_term
+      incr cleared
+    }
+  }
+  utl::info FLW 988 "$cleared guides cleared of the congestion mark"
+}
+
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
+  clear_guide_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt {*}$arguments
   incr rounds
 }
