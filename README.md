@@ -55,7 +55,7 @@ Closed: the specification, the interface and the design review, with the reviews
 Open:
 - The frozen RTL's layout with the flow of e1169d2, recorded sign-off at a58db72: setup -0.256 ns on 10 endpoints inside lane 1 and hold -0.136 ns on 27 SRAM data pins, in signoff/pending with their figures; the ECO stage is to repair them.
 - Its placement misses the placed bound by 0.131 ns (map read data into the register block).
-- The ECO stage (flow/eco.tcl, `make final ECO=1`): its first runs broke the routed wires with their own extraction, which is fixed (extraction of a copy in a session of its own). On the route of e1169d2 it now repairs setup to +0.011 ns and hold to +0.050 ns on its estimate and routes the changed nets to no violation in 12 minutes, but its antenna step stops on DRT-0352, congested guides from its own incremental global route (runs/closure.rst).
+- The ECO stage (flow/eco.tcl, `make final ECO=1`): its first runs broke the routed wires with their own extraction, which is fixed (extraction of a copy in a session of its own), and its antenna rounds now run through. On the route of e1169d2 it repairs setup to +0.011 ns and hold to +0.050 ns on its estimate and routes to no violation, but its extraction of the result gives -3.673 ns of setup: buffers that it added for the flow's own fanout limit, which the sign-off does not raise, came out on a congested route with 0.87 pF. Its result was not used (runs/closure.rst).
 - The hand-off views and doc/integration.rst carry the figures of the route of 8d6329a (sign-off at 1634d37, runs/views-73cd815.rst), not yet those of the route of e1169d2.
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26 (runs/bench-mutants.rst).
