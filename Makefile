@@ -159,10 +159,13 @@ do-views:
 	scripts/scan_shift $(RESULTS)/6_final.odb $(VIEWS)/ordesa_mce_scan_order.tsv
 
 # synthesis through global placement, as run on every landing
+# Global placement here runs on CI_CORES threads, pinned like every stage's
+# count and part of its hash; the checks on the sources run beside it.
+CI_CORES ?= 8
 ci-flow: floorplan
 	$(call stage,global_place,$(PLACE_INPUTS),\
-	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check.tcl RUN_LOG_NAME_STEM=3_3_check)
+	  $(ORFS_ANY) NUM_CORES=$(CI_CORES) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  $(ORFS_ANY) NUM_CORES=$(CI_CORES) run RUN_SCRIPT=$(CURDIR)/flow/check.tcl RUN_LOG_NAME_STEM=3_3_check,$(CI_CORES))
 
 check-floorplan: place
 	scripts/check_floorplan $(FLOW_BUILD)/placed.odb
@@ -216,9 +219,23 @@ clean:
 CI_OUT := build/ci
 GLOBAL_PLACED := $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci ci-model ci-unit ci-bench ci-place
+.PHONY: ci ci-sources ci-model ci-unit ci-bench ci-place
 
-ci: ci-model ci-unit ci-bench ci-place
+# The checks on the sources (model, unit tests, sign-off bench, coverage and
+# mutants on six cores) run beside synthesis through global placement and
+# its checks; their log is printed when both are done, and either failing
+# fails the run.
+ci:
+	@mkdir -p $(CI_OUT)
+	@status=0; \
+	$(MAKE) --no-print-directory ci-sources > $(CI_OUT)/sources.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory ci-place || status=1; \
+	wait $$sources || { status=1; echo "ci-sources failed"; }; \
+	echo "---- checks on the sources ($(CI_OUT)/sources.log)"; cat $(CI_OUT)/sources.log; \
+	if [ $$status = 0 ]; then echo "ci: all checks passed"; else echo "ci: FAILED"; fi; \
+	exit $$status
+
+ci-sources: ci-model ci-unit ci-bench
 
 ci-model:
 	python3 model/selftest.py
@@ -244,7 +261,7 @@ ci-unit unit:
 	for test in $(UNIT_TESTS); do UNIT_DIR=$(CI_OUT)/unit bash $$test || { echo "$$test failed"; exit 1; }; done
 
 ci-bench:
-	signoff run signoff/ordesa_mce.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
+	signoff run signoff/ordesa_mce.toml -j 6 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bench
 
 ci-place: ci-flow
 	UNIT_DIR=$(CI_OUT)/unit bash tests/unit/region_check.sh $(FLOW_BUILD)/floorplan.odb

@@ -74,10 +74,33 @@ remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] clock_fanout.tcl]
 split_clock_fanout 8 sg13g2_buf_8
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 20
+# No repair_design here. The sign-off's electrical checks (slew,
+# capacitance, fanout) pass on the route of flow e1169d2, and on that route
+# the only edits of repair_design were buffers for the cells' fanout limit of
+# 8 on the SRAM read-data registers, which the incremental global route then
+# took through congested tiles: after extraction they drove 0.87 pF at up to
+# 6.23 ns of slew and took setup to -3.673 ns (runs/closure.rst, "ECO run
+# with the congestion marks cleared"). The stage repairs timing only.
+repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+
+# Only new and resized cells are legalised. Without the lock, the run on the
+# route of e1169d2 moved unchanged neighbours of 8 hold buffers and one
+# resized cell (2,388 um in all, up to 42.7 um), and every net of a moved
+# cell was routed again.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_state $inst]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+utl::info FLW 979 "[llength $locked] unchanged cells locked for legalisation"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net of a new, resized, turned or moved cell loses its wires, and so
@@ -126,28 +149,19 @@ while {[gets $stream line] >= 0} {
 close $stream
 utl::info FLW 984 "$offenders signal nets named in the router's violations"
 
-# nets on SRAM pins and ports
-# Their pins lie off the routing grid, and the router cannot read back its own
-# jogs onto them from the database (DRT-1010, non-orthogonal wire), which
-# stopped the first ECO route on 49 such nets and a later one on an SRAM's
-# clock net. They are routed again as well.
-set edge_nets 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    dict set touched [$net getName] $net
-    incr edge_nets
-  }
-}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  dict set touched [$net getName] $net
-  incr edge_nets
-}
-utl::info FLW 985 "$edge_nets SRAM and port pins"
+# Nets on SRAM pins and ports keep their wires unless an edit touches them.
+# The first ECO runs routed all of them again, 3,211 pins, because the router
+# had stopped on their off-grid jogs (DRT-1010); those runs extracted in the
+# ECO session itself, which re-encodes the wires, and a detailed route of the
+# untouched routed database reads them without that error. The global router
+# of this session starts from an empty grid (a probe that routed two nets
+# again reported 31 of 1,979,186 resources in use): it does not see the wires that
+# stay, so it spreads what it routes again over guides that the detailed
+# router then has to bend round those wires. On the route of e1169d2 the
+# 4,016 nets routed again that way grew by 23,906 um, two nets in lane 1
+# from 149 and 74 um to 803 and 928 um, and setup fell to -3.462 ns after
+# extraction (runs/closure.rst). Fewer nets routed again keep their guides
+# short.
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -27,3 +27,4 @@ signoff-73cd815,73cd815 with the flow of 1634d37 (route stage of 8d6329a; sign-o
 route-e1169d2,73cd815 with the flow of e1169d2 (correlated parasitics; tree stage 404 s on eight threads; route stage 9433 s on twelve; sign-off at a58db72),routed to GDS without the ECO stage; recorded sign-off,-0.256 func slow at sign-off (-0.282 after the tree; +0.096 on the global routes after their repair; recovery +0.474),-1.361 func slow at sign-off,-0.136 func fast at sign-off (27 endpoints; +0.050 on the global routes),0 edges,0 markers (main rules); 0 antenna nets; 0 router violations,2699200 in the final layout (sign-off),0.368 at sign-off (0.599 after the tree),0.364 at sign-off (0.001 after the tree),0.322 at sign-off (0.201 after the tree),signoff-e1169d2.txt
 eco-e1169d2,73cd815 with the flow of e1169d2 and flow/eco.tcl of 5d8992e (twelve threads),ECO stage: repair and detailed route to 0 violations in 6 iterations; stopped in the antenna step on DRT-0352 (no database written),+0.011 func slow on the ECO estimate after the repair (-0.256 extracted before),0.0 func slow on the ECO estimate,+0.050 on the ECO estimate (-0.158 extracted before with the flow constraints),congestion at the incremental global route (GRT-0115),0 router violations before the antenna step; 82 antenna nets within the margin,,,,,closure.rst
 eco-e1169d2-2,73cd815 with the flow of e1169d2 and flow/eco.tcl of 6b9cc6d (twelve threads; 4789 s),ECO stage through three antenna rounds to 0 router violations; result not taken to the final stage,-3.673 func slow on the stage extraction after routing (-0.256 before),-17.3 func slow,-0.036 (flow constraints),congestion at the incremental global route (GRT-0115),0 router violations; 7 slew and 3 capacitance pins over the limit,,,,,closure.rst
+eco-e1169d2-3,73cd815 with the flow of e1169d2 and flow/eco.tcl without repair_design (twelve threads; 4450 s),ECO stage through three antenna rounds to 0 router violations; result not taken to the final stage,-3.462 func slow on the stage extraction after routing (-0.256 before; +0.071 on its estimate),-8.2 func slow,+0.010 (flow constraints),congestion at the incremental global route (GRT-0115); 4016 nets routed again on an empty grid,0 router violations,,,,,closure.rst
