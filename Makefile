@@ -42,7 +42,7 @@ ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_extract.tcl flow/rc.tcl flow
 # so that the routed database is reused.
 ECO ?= 0
 ECO_ARGS := $(if $(filter 1,$(ECO)),ECO=1)
-FINAL_AFTER := $(if $(filter 1,$(ECO)),eco,route)
+FINAL_AFTER := $(if $(filter 1,$(ECO)),eco2,route)
 FINAL_INPUTS := $(STAMPS)/$(FINAL_AFTER)
 
 # A stage runs again only when the content of its inputs or the flow's
@@ -62,7 +62,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route eco final signoff ci-flow check-floorplan early scan-shift picture clean
+.PHONY: synth floorplan place cts route eco eco2 final signoff ci-flow check-floorplan early scan-shift picture clean
 .PHONY: check-layout clock-report four-state check-selects unit views do-views unit-paths
 
 # The synthesised netlist is checked against the elaborated design with the
@@ -101,8 +101,16 @@ route: cts
 
 # repairs on the routed and extracted database, from the router's own result
 # (5_3_fillcell.odb) into 5_route.odb, so that the stage can run again
+# The first round's result and router report are kept under names of their
+# own for the second round (flow/eco_round.tcl), which repairs what the first
+# round's routing lost and writes over 5_route.odb again.
+REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/ordesa_mce/base
 eco: route
-	$(call stage,eco,$(ECO_INPUTS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(ECO_CORES),$(ECO_ARGS))
+	$(call stage,eco,$(ECO_INPUTS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_eco_round1.odb && cp $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_eco_round1_drc.rpt,$(ECO_CORES),$(ECO_ARGS))
+
+eco2: eco
+	$(call stage,eco2,$(STAMPS)/eco $(ECO_INPUTS) flow/eco_round.tcl,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_5_eco_round2,$(ECO_CORES),$(ECO_ARGS))
 
 # The ECO stage writes over 5_route.odb, so without ECO the router's own
 # result is copied back first.

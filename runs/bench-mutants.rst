@@ -230,3 +230,8 @@ Mutant 24 (tests/unit/row_reload.sh) was proved on mce_sched with mce_lane as la
 Mutant 8 (tests/unit/read_through.sh) was proved on mce_sched with mce_xbar (tests/formal/sched_xbar.sv and the SRAM model of tests/formal/sram_pins.sv). The copy takes the change through a parameter that only plate 2's odd bank sets. The read path of that bank, the odd banks' words and the map read data may differ, and tests/formal/bank_watch.sv compares every bank's output register in the cycle after a read loaded it. All 3,412 matches were proved, 65 of them by the induction. With the read pin of that bank held low instead, a read no longer loads the register, and 65 matches stay unproved. Both runs took 43 s together. The cycle after the load is when a map read takes the word (``map_rvalid``, with ``map_addr`` held through the request as the register block does) and when a lane takes it in stage X1 or X2, three cycles after its slot in A1 or A2. A lane also loads its cell registers in X1 and X2 when its age holds no pose, and in every held cycle of an empty engine, without a read of its own, and it can then take the written word where the frozen design gives an older one. Those values serve only ages without a pose, but that no block output depends on them needs the lanes, the reduction tree and the output stage together, and was not proved.
 
 ``make formal`` runs all five proofs in 13 min 25 s, with at most two proof runs at a time.
+
+The sign-off's own proofs and a longer time-out
+-----------------------------------------------
+
+The configuration's ``patience`` multiplies every tool's time-out in the sign-off. A run of ``signoff run --only mutants -j 4`` from a copy of signoff/ordesa_mce.toml with ``patience = 16`` in place of 4 (RTL 73cd815, commit 08237f4, 24 December) took 790 s and gave the same verdict as the recorded runs: 24 of 30 caught, no mutant proved equivalent or set aside, survivors 4, 8, 11, 16, 23 and 24. So the time-out is not what leaves those six, and ``patience`` stays at 4.

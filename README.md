@@ -74,7 +74,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
 runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks, the view check on a small block and the integration figures' check on small views), the sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift. `.ci/run` calls it. A clean-clone run of commit 5d8992e with an empty HOME passed every step in 41 minutes 36 seconds (40 minutes 36 seconds at ecd4f1d), run beside the ECO stage on twelve threads, over the 20 minutes aimed at: synthesis 284 s, the floorplan 115 s (708 s before scan replacement stopped reading back constraints that name removed buffers) and timing-driven global placement 1,098 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
 
-`make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree and routing on six), runs the whole sign-off on it, and then the project's own checks on the final database.
+`make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree on eight, routing, the ECO stage and the final stage on twelve), runs the whole sign-off on it, and then the project's own checks on the final database.
 
 `make views` (also a step of `make signoff`) writes the hand-off views of the final database into build/flow/views/: the GDS, an abstract LEF, Liberty models at the slow and fast corners with area and leakage, the netlist without and with supply pins, SPEF at both corners with a note of the rules that made each, the SDC of the modes func and shift, the pin order along the north edge (head receiver) and the south edge (servo-link framer), and the scan chains with their order. Each timing model is written in an openroad session with only its own corner loaded, and without the ports' driving cell, which the model would otherwise count into every arc. The platform's extraction rules are nominal only, so the corner SPEF files are the nominal extraction with capacitance scaled by 1.12 and 0.88, as in the sign-off's corners, not extractions with corner rules. scripts/check_views then compares every view with the final database and its SDC, scripts/check_liberty compares each Liberty model with flat timing at its corner, and scripts/scan_shift shifts every chain of the scan view. On the first layout's database all of them pass (runs/views-first-layout.rst). doc/integration.rst is the manual for chip integration, with the first layout's figures until the final layout replaces them.
 
