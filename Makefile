@@ -37,10 +37,11 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/backend.mk flow/global_place_pre.tcl fl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl flow/clock_fanout.tcl flow/rc.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/rc.tcl flow/antennas.tcl flow/detail_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_extract.tcl flow/rc.tcl flow/clock_fanout.tcl flow/detail_route.tcl
-# The ECO stage runs only with ECO=1; its detailed routing is not yet proven
-# on a full layout. ECO goes into the hashes of the eco and final stages only,
-# so that the routed database is reused.
-ECO ?= 0
+# The ECO stage (two rounds) repairs the routed and extracted block; ECO=0
+# takes the router's own result to the final stage instead. ECO goes into the
+# hashes of the ECO and final stages only, so that the routed database is
+# reused either way.
+ECO ?= 1
 ECO_ARGS := $(if $(filter 1,$(ECO)),ECO=1)
 FINAL_AFTER := $(if $(filter 1,$(ECO)),eco2,route)
 FINAL_INPUTS := $(STAMPS)/$(FINAL_AFTER)
@@ -110,7 +111,7 @@ eco: route
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_eco_round1.odb && cp $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_eco_round1_drc.rpt,$(ECO_CORES),$(ECO_ARGS))
 
 eco2: eco
-	$(call stage,eco2,$(STAMPS)/eco $(ECO_INPUTS) flow/eco_round.tcl,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_5_eco_round2,$(ECO_CORES),$(ECO_ARGS))
+	$(call stage,eco2,$(STAMPS)/eco $(ECO_INPUTS) flow/eco_round.tcl flow/eco_round_input.tcl,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_5_eco_round2,$(ECO_CORES),$(ECO_ARGS))
 
 # The ECO stage writes over 5_route.odb, so without ECO the router's own
 # result is copied back first.

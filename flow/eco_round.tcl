@@ -18,7 +18,10 @@ set round_results $results/eco_round2
 set round_reports $reports/eco_round2
 file delete -force $round_results $round_reports
 file mkdir $round_results $round_reports
-file link -symbolic $round_results/5_3_fillcell.odb $first
+set ::env(ECO_ROUND_SOURCE) $first
+set ::env(ECO_ROUND_INPUT) $round_results/5_3_fillcell.odb
+exec openroad -exit -no_init -threads $::env(NUM_CORES) \
+  [file join [file dirname [file normalize [info script]]] eco_round_input.tcl] >@ stdout 2>@ stderr
 file link -symbolic $round_results/5_route.sdc $results/5_route.sdc
 file copy $reports/5_eco_round1_drc.rpt $round_reports/5_route_drc.rpt
 
