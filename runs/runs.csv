@@ -30,3 +30,4 @@ eco-e1169d2-2,73cd815 with the flow of e1169d2 and flow/eco.tcl of 6b9cc6d (twel
 eco-e1169d2-3,73cd815 with the flow of e1169d2 and flow/eco.tcl without repair_design (twelve threads; 4450 s),ECO stage through three antenna rounds to 0 router violations; result not taken to the final stage,-3.462 func slow on the stage extraction after routing (-0.256 before; +0.071 on its estimate),-8.2 func slow,+0.010 (flow constraints),congestion at the incremental global route (GRT-0115); 4016 nets routed again on an empty grid,0 router violations,,,,,closure.rst
 eco-e1169d2-4,73cd815 with the flow of e1169d2 and flow/eco.tcl of 08237f4 (unchanged cells locked; twelve threads; 3050 s),ECO stage first round through two antenna rounds to 0 router violations; 294 nets routed again,-0.020 func slow on the stage extraction after routing (1 endpoint; -0.256 before; +0.071 on its estimate),-0.0 func slow,+0.013 (flow constraints),no congestion warning at the incremental global route,0 router violations,,,,0.321 on the stage extraction,closure.rst
 eco2-e1169d2,73cd815 with the flow of e1169d2 and flow/eco_round.tcl (second ECO round on the first; twelve threads; 3029 s),ECO stage second round through three antenna rounds to 0 router violations; 26 nets routed again,-0.011 func slow on the stage extraction after routing (1 endpoint; -0.020 before; +0.072 on its estimate),-0.0 func slow,+0.033 (flow constraints),,0 router violations,,,,,closure.rst
+signoff-eco-e1169d2,73cd815 with the flow of e1169d2 and both ECO rounds (final stage 655 s; sign-off at 801729c),routed to GDS after the ECO stage; recorded sign-off,-0.011 func slow at sign-off (1 endpoint; recovery +0.468),-0.011 func slow at sign-off,+0.049 func fast at sign-off,0 edges,0 markers (main rules); 0 antenna nets; 0 router violations,2702100 in the final layout (sign-off),0.346 at sign-off,0.360 at sign-off,0.322 at sign-off,signoff-eco-e1169d2.txt
