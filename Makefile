@@ -37,13 +37,13 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/backend.mk flow/global_place_pre.tcl fl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl flow/clock_fanout.tcl flow/rc.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/rc.tcl flow/antennas.tcl flow/detail_route.tcl
 ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_extract.tcl flow/rc.tcl flow/clock_fanout.tcl flow/detail_route.tcl
-# The ECO stage (two rounds) repairs the routed and extracted block; ECO=0
+# The ECO stage (three rounds) repairs the routed and extracted block; ECO=0
 # takes the router's own result to the final stage instead. ECO goes into the
 # hashes of the ECO and final stages only, so that the routed database is
 # reused either way.
 ECO ?= 1
 ECO_ARGS := $(if $(filter 1,$(ECO)),ECO=1)
-FINAL_AFTER := $(if $(filter 1,$(ECO)),eco2,route)
+FINAL_AFTER := $(if $(filter 1,$(ECO)),eco3,route)
 FINAL_INPUTS := $(STAMPS)/$(FINAL_AFTER)
 
 # A stage runs again only when the content of its inputs or the flow's
@@ -63,7 +63,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route eco eco2 final signoff ci-flow check-floorplan early scan-shift picture clean
+.PHONY: synth floorplan place cts route eco eco2 eco3 final signoff ci-flow check-floorplan early scan-shift picture clean
 .PHONY: check-layout clock-report four-state check-selects unit views do-views unit-paths
 
 # The synthesised netlist is checked against the elaborated design with the
@@ -103,15 +103,22 @@ route: cts
 # repairs on the routed and extracted database, from the router's own result
 # (5_3_fillcell.odb) into 5_route.odb, so that the stage can run again
 # The first round's result and router report are kept under names of their
-# own for the second round (flow/eco_round.tcl), which repairs what the first
-# round's routing lost and writes over 5_route.odb again.
+# own for the further rounds (flow/eco_round.tcl), each of which repairs what
+# the previous round's routing lost, keeps its own result for the next and
+# writes over 5_route.odb again. A round's own settings are in
+# flow/eco_round<N>.tcl: the third brings a larger setup margin and the ECO
+# edits of flow/eco_clock_pins.tcl.
 REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/ordesa_mce/base
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_eco_round1.odb && cp $(REPORTS)/5_eco_drc.rpt $(REPORTS)/5_eco_round1_drc.rpt,$(ECO_CORES),$(ECO_ARGS))
 
+ECO_ROUND_INPUTS := $(ECO_INPUTS) flow/eco_round.tcl flow/eco_round_input.tcl
 eco2: eco
-	$(call stage,eco2,$(STAMPS)/eco $(ECO_INPUTS) flow/eco_round.tcl flow/eco_round_input.tcl,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_5_eco_round2,$(ECO_CORES),$(ECO_ARGS))
+	$(call stage,eco2,$(STAMPS)/eco $(ECO_ROUND_INPUTS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl ECO_ROUND=2 RUN_LOG_NAME_STEM=5_5_eco_round2,$(ECO_CORES),$(ECO_ARGS))
+
+eco3: eco2
+	$(call stage,eco3,$(STAMPS)/eco2 $(ECO_ROUND_INPUTS) flow/eco_round3.tcl flow/eco_clock_pins.tcl,$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl ECO_ROUND=3 RUN_LOG_NAME_STEM=5_6_eco_round3,$(ECO_CORES),$(ECO_ARGS))
 
 # The ECO stage writes over 5_route.odb, so without ECO the router's own
 # result is copied back first.

@@ -81,7 +81,16 @@ split_clock_fanout 8 sg13g2_buf_8
 # took through congested tiles: after extraction they drove 0.87 pF at up to
 # 6.23 ns of slew and took setup to -3.673 ns (runs/closure.rst, "ECO run
 # with the congestion marks cleared"). The stage repairs timing only.
-repair_timing -setup -setup_margin 0.03 -repair_tns 100 -max_passes 20
+# A round may bring edits of its own (flow/eco_round.tcl), made before the
+# repair so that it times them, and a setup margin of its own.
+if {[info exists ::eco_edits]} {
+  source $::eco_edits
+}
+if {![info exists ::eco_setup_margin]} {
+  set ::eco_setup_margin 0.03
+}
+utl::info FLW 989 "setup margin $::eco_setup_margin ns"
+repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # Only new and resized cells are legalised. Without the lock, the run on the
