@@ -106,8 +106,8 @@ route: cts
 # own for the further rounds (flow/eco_round.tcl), each of which repairs what
 # the previous round's routing lost, keeps its own result for the next and
 # writes over 5_route.odb again. A round's own settings are in
-# flow/eco_round<N>.tcl: the third brings a larger setup margin and the ECO
-# edits of flow/eco_clock_pins.tcl.
+# flow/eco_round<N>.tcl: the third brings the clock pin edit of
+# flow/eco_clock_pins.tcl and repairs hold only.
 REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/ordesa_mce/base
 eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \

@@ -1,5 +1,5 @@
 # register clock pins that get a clock buffer of their own (an ECO edit)
-# Sourced by flow/eco.tcl in the rounds that flow/eco_round.tcl gives it,
+# Sourced by flow/eco.tcl in the third ECO round (flow/eco_round3.tcl),
 # after the incremental global route has started and before the repairs, so
 # that repair_timing times the new clock arrival.
 #

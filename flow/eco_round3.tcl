@@ -1,9 +1,16 @@
 # settings of the third ECO round (flow/eco_round.tcl)
-# A setup margin above the 0.08 to 0.09 ns that the first two rounds lost
-# between their estimate and the extraction after routing. In the sign-off
-# of the second round's layout (801729c), 7 endpoints of 32,184 had less
-# than 0.12 ns of setup slack at the slow corner.
-set ::eco_setup_margin 0.12
-# The one register clock pin over the clock slew limit in that sign-off gets
-# a buffer of its own.
+# The round hangs the one register clock pin over the clock slew limit in
+# the sign-off of the second round's layout (801729c) on a buffer of its own
+# (flow/eco_clock_pins.tcl), and repairs hold as every round does.
 set ::eco_edits [file join $eco_dir eco_clock_pins.tcl]
+
+# It repairs no setup path: the margin of -0.1 ns leaves the one endpoint
+# at -0.011 ns as it is. Two runs of this round that repaired setup in lane
+# 1 to a margin of 0.12 ns both made it worse (runs/closure.rst, section
+# Third ECO round): one with the full move set (two buffers, +0.160 ns on
+# its estimate, -1.046 ns after routing) and one with sizing and pin swaps
+# only (six cells sized up, +0.135 ns on its estimate, -4.523 ns after
+# routing). In both, nets of the changed cells beside lane 1's _26137_,
+# with 60 to 140 um between their pins, were routed over 840 to 1,400 um
+# by the incremental global route, which reported congestion there.
+set ::eco_setup_margin -0.1
