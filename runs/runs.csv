@@ -31,3 +31,7 @@ eco-e1169d2-3,73cd815 with the flow of e1169d2 and flow/eco.tcl without repair_d
 eco-e1169d2-4,73cd815 with the flow of e1169d2 and flow/eco.tcl of 08237f4 (unchanged cells locked; twelve threads; 3050 s),ECO stage first round through two antenna rounds to 0 router violations; 294 nets routed again,-0.020 func slow on the stage extraction after routing (1 endpoint; -0.256 before; +0.071 on its estimate),-0.0 func slow,+0.013 (flow constraints),no congestion warning at the incremental global route,0 router violations,,,,0.321 on the stage extraction,closure.rst
 eco2-e1169d2,73cd815 with the flow of e1169d2 and flow/eco_round.tcl (second ECO round on the first; twelve threads; 3029 s),ECO stage second round through three antenna rounds to 0 router violations; 26 nets routed again,-0.011 func slow on the stage extraction after routing (1 endpoint; -0.020 before; +0.072 on its estimate),-0.0 func slow,+0.033 (flow constraints),,0 router violations,,,,,closure.rst
 signoff-eco-e1169d2,73cd815 with the flow of e1169d2 and both ECO rounds (final stage 655 s; sign-off at 801729c),routed to GDS after the ECO stage; recorded sign-off,-0.011 func slow at sign-off (1 endpoint; recovery +0.468),-0.011 func slow at sign-off,+0.049 func fast at sign-off,0 edges,0 markers (main rules); 0 antenna nets; 0 router violations,2702100 in the final layout (sign-off),0.346 at sign-off,0.360 at sign-off,0.322 at sign-off,signoff-eco-e1169d2.txt
+eco3-e1169d2-trial,73cd815 with the flow of e1169d2 and flow/eco_round.tcl of 0d791cf (third round with the full move set and a setup margin of 0.12 ns; three threads; trial outside the stage),ECO stage third round through two antenna rounds to 0 router violations; result not taken further,-1.046 func slow on the stage extraction after routing (12 endpoints; -0.011 before; +0.160 on its estimate),-9.5 func slow,+0.033 (flow constraints),congestion at the incremental global route (GRT-0115); one new net routed over 1020 um (HPWL 140 um),0 router violations,,0.35,0.36,0.32 on the stage extraction,closure.rst
+eco3-e1169d2-sizing,73cd815 with the flow of e1169d2 and the third round with sizing and pin swaps only to a margin of 0.12 ns (twelve threads; 1940 s),ECO stage third round through one antenna round to 0 router violations; final stage stopped,-4.523 func slow on the stage extraction after routing (12 endpoints; -0.011 before; +0.135 on its estimate),-43.2 func slow,+0.033 (flow constraints),congestion at the incremental global route (GRT-0115); two nets routed over 841 and 1404 um,0 router violations,,,,,closure.rst
+eco3-e1169d2,73cd815 with the flow of e1169d2 and flow/eco_round3.tcl of 56260fa (third round: clock pin edit and hold repair only; twelve threads; 1777 s),ECO stage third round through one antenna round to 0 router violations; 6 nets routed again,-0.011 func slow on the stage extraction after routing (1 endpoint),-0.0 func slow,+0.033 (flow constraints),no congestion warning at the incremental global route,0 router violations,,,,,closure.rst
+signoff-eco3-e1169d2,73cd815 with the flow of e1169d2 and three ECO rounds (final stage 585 s; sign-off at 647ef75),routed to GDS after the ECO stage; recorded sign-off SIGNOFF OPEN,-0.011 func slow at sign-off (1 endpoint; recovery +0.468),-0.011 func slow at sign-off,+0.049 func fast at sign-off,0 edges,0 markers (main rules); 0 antenna nets; 0 router violations,2702100 in the final layout (sign-off),0.346 at sign-off,0.360 at sign-off,0.322 at sign-off,signoff-eco3-e1169d2.txt
