@@ -1,0 +1,69 @@
+Ordesa-MCE release notes
+========================
+
+Release 1.0 (not yet tagged)
+----------------------------
+
+Release 1.0 is to hand the block to chip integration as the routed layout of the RTL frozen at 73cd815, built with the flow of e1169d2 and three ECO rounds on the extracted block. It is not tagged yet: the tag waits for a ``make signoff`` from a clean clone with an empty build folder that reproduces the README's figures, and for the sign-off's release run on that commit. Until then these notes describe the candidate, whose recorded sign-off ran at commit 647ef75.
+
+Verdict
+~~~~~~~
+
+``signoff run signoff/ordesa_mce.toml --record -j 12`` at 647ef75 (runs/signoff-eco3-e1169d2.txt): SIGNOFF OPEN, 28 checks passed, two open, both on signoff/pending with their figure and cause. The block is not signed off, and ``signoff run --release`` will fail while either item is open.
+
+Views
+~~~~~
+
+``make views`` writes them into build/flow/views/ from the final database; doc/integration.rst, Views, describes each file. At commit 56260fa they were built from the candidate's final database, and scripts/check_views, scripts/check_liberty (9 of 9 figures within 5% of flat timing at each corner) and scripts/scan_shift (8 chains, 15,656 flops) passed on them (runs/views-eco3-e1169d2.rst).
+
+- ordesa_mce.gds: layout, top cell ``ordesa_mce``
+- ordesa_mce.lef: abstract with outline, pins, supply straps and obstructions
+- ordesa_mce_slow.lib, ordesa_mce_fast.lib: timing models at 1.08 V, 125 C and at 1.32 V, -40 C, each written with only its own corner loaded
+- ordesa_mce.v, ordesa_mce_powered.v: netlist without and with supply pins
+- ordesa_mce_slow.spef, ordesa_mce_fast.spef: parasitics, with the note of the rules and factors that made them
+- ordesa_mce_func.sdc, ordesa_mce_shift.sdc: constraints of the functional and scan shift modes
+- ordesa_mce_north_head_receiver.pins, ordesa_mce_south_servo_link_framer.pins: pin order along the two neighbour edges
+- ordesa_mce_scan_chains.tsv, ordesa_mce_scan_order.tsv: scan chains and the order of their flops
+
+Figures
+~~~~~~~
+
+From the sign-off at 647ef75 unless named otherwise; doc/integration_figures.rst has the integration figures, each with its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clock
+     - 133 MHz (7.518 ns) core clock ``clk``, 25 MHz ``ring_clk``
+   * - Setup, every mode and corner
+     - -0.011 ns on 1 of 32,184 endpoints at the slow corner (open)
+   * - Hold, every mode and corner
+     - +0.049 ns at the fast corner
+   * - Clock slew, port skew
+     - 76.02 ps at the typical corner (limit 150 ps); 0.165 ns
+   * - ``clk`` insertion at the slow corner
+     - 2.581 to 3.439 ns, port registers 0.127 ns from the mean (scripts/clock_report, 56260fa)
+   * - DRC, LVS, antenna, routing
+     - 0 markers of the main rules, LVS clean with the SRAMs as black boxes, 0 antenna nets, 0 router violations
+   * - Static drop
+     - VDD 0.144%, VSS 0.161% of the supply
+   * - Power, workload at 7.518 ns, typical corner
+     - 166.6 mW
+   * - Size
+     - die 5034.96 x 1118.88 um; 165,131 placed cells, 109,236 logic cells and 8 SRAMs (bar 165,000 logic cells)
+   * - Throughput, latency
+     - one pose per 12 cycles, 75 cycles from input to output
+   * - Mutants
+     - 24 of 30 caught against 26 (open); 20 of 20 in control
+
+Open items
+~~~~~~~~~~
+
+- Setup -0.011 ns on one endpoint inside lane 1 (signoff/pending, row slack; runs/closure.rst, section Third ECO round).
+- Mutants 24 of 30 against 26; five survivors have proofs of a stated scope and one an argument (signoff/pending, row mutants; runs/bench-mutants.rst).
+- The whole-map bench run uses a 100 ns core clock (signoff/pending, row full_map_nominal_clock).
+- The placement of the frozen RTL misses the placed bound by 0.131 ns (signoff/pending, row closure_layout).
+- flow/rc.tcl uses its slow-corner wire capacitance at the fast corner too (runs/closure.rst).
+- Not done for the release: the clean-clone ``make signoff`` with its time, the release run and the tag.

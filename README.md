@@ -58,7 +58,7 @@ Open:
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
-- Release: the release run, the clean-clone `make signoff` and the tag are not done. A clean clone of 0d791cf ran `make signoff` at low priority beside the closure runs on 25 December through the tree stage; its detailed route was ended by the kernel for lack of memory while the sign-off ran, and it was restarted from the cached stages (runs/closure.rst, section State of the runs), so it gives no clean-clone time.
+- Release: the release run, the clean-clone `make signoff` and the tag are not done; doc/release_notes.rst lists the views, figures and open items of the candidate. A clean clone of 0d791cf ran `make signoff` at low priority beside the closure runs on 25 December through the tree stage; its detailed route was ended by the kernel for lack of memory while the sign-off ran, and it was restarted from the cached stages (runs/closure.rst, section State of the runs), so it gives no clean-clone time.
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -89,5 +89,5 @@ runs the model's self-test, accuracy test and generated-file checks, the unit te
 | flow/ | flow settings and scripts by stage |
 | scripts/ | the project's checks: floorplan, layout, clock report, scan shift, four-state simulation |
 | signoff/ | sign-off configuration, limits and the list of open items |
-| doc/ | specification (plan.rst), interface, integration manual, design review, layout pictures |
+| doc/ | specification (plan.rst), interface, integration manual, design review, release notes, layout pictures |
 | runs/ | run table, sign-off figures and records |
