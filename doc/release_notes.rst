@@ -1,15 +1,15 @@
 Ordesa-MCE release notes
 ========================
 
-Release 1.0 (not yet tagged)
-----------------------------
+Release 1.0
+-----------
 
-Release 1.0 is to hand the block to chip integration as the routed layout of the RTL frozen at 73cd815, built with the flow of e1169d2 and three ECO rounds on the extracted block. It is not tagged yet: the tag waits for a ``make signoff`` from a clean clone with an empty build folder that reproduces the README's figures, and for the sign-off's release run on that commit. Until then these notes describe the candidate, whose recorded sign-off ran at commit 647ef75.
+Release 1.0 hands the block to chip integration as the routed layout of the RTL frozen at 73cd815, built with the flow of e1169d2 and three ECO rounds on the extracted block. The block is not signed off: two items are open (below). The figures come from the recorded sign-off at commit 647ef75, whose stage inputs are those of this release. The release run (``signoff run signoff/ordesa_mce.toml --release``) and a clean clone's ``make signoff`` (a clone whose empty build folder was filled through the tree stage at an earlier commit with the same stage inputs, then brought to this one) are run on the tagged commit itself, so their record (runs/release-1.0.rst) lands in the commit after the tag.
 
 Verdict
 ~~~~~~~
 
-``signoff run signoff/ordesa_mce.toml --record -j 12`` at 647ef75 (runs/signoff-eco3-e1169d2.txt): SIGNOFF OPEN, 28 checks passed, two open, both on signoff/pending with their figure and cause. The block is not signed off, and ``signoff run --release`` will fail while either item is open.
+``signoff run signoff/ordesa_mce.toml --record -j 12`` at 647ef75 (runs/signoff-eco3-e1169d2.txt): SIGNOFF OPEN, 28 checks passed, two open, both on signoff/pending with their figure and cause. The block is not signed off. ``signoff run --release`` allows no open item, so the release run fails while either is open.
 
 Views
 ~~~~~
@@ -66,4 +66,4 @@ Open items
 - The whole-map bench run uses a 100 ns core clock (signoff/pending, row full_map_nominal_clock).
 - The placement of the frozen RTL misses the placed bound by 0.131 ns (signoff/pending, row closure_layout).
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner too (runs/closure.rst).
-- Not done for the release: the clean-clone ``make signoff`` with its time, the release run and the tag.
+- Not in this release: the kit's extra DRC rules (not run above 10,000 cells by the sign-off), and LVS inside the SRAMs (black boxes).

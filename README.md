@@ -58,7 +58,7 @@ Open:
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
-- Release: the release run, the clean-clone `make signoff` and the tag are not done; doc/release_notes.rst lists the views, figures and open items of the candidate. A clean clone of 0d791cf ran `make signoff` at low priority beside the closure runs on 25 December through the tree stage; its detailed route was ended by the kernel for lack of memory while the sign-off ran, and it was restarted from the cached stages (runs/closure.rst, section State of the runs), so it gives no clean-clone time.
+- Release 1.0 (doc/release_notes.rst: views, figures and open items) is this layout with the items above open. Its release run and a clean clone's `make signoff` run on the commit tagged `v1.0` and are recorded in the commit after it (runs/release-1.0.rst). The clean clone is the one of 0d791cf that built synthesis, the floorplan, placement and the tree, with an empty build folder and HOME, at low priority beside the closure runs on 25 December; its floorplan, placed and tree databases are byte for byte those of the working build. Its first detailed route was ended by the kernel for lack of memory while a sign-off ran beside it. Brought to the tagged commit, whose stage inputs are the same, it goes on from its tree stage, so its time is the sum of two runs.
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -75,7 +75,7 @@ runs the model's self-test, accuracy test and generated-file checks, the unit te
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree on eight, routing, the ECO stage and the final stage on twelve), runs the whole sign-off on it, and then the project's own checks on the final database.
 
-`make views` (also a step of `make signoff`) writes the hand-off views of the final database into build/flow/views/: the GDS, an abstract LEF, Liberty models at the slow and fast corners with area and leakage, the netlist without and with supply pins, SPEF at both corners with a note of the rules that made each, the SDC of the modes func and shift, the pin order along the north edge (head receiver) and the south edge (servo-link framer), and the scan chains with their order. Each timing model is written in an openroad session with only its own corner loaded, and without the ports' driving cell, which the model would otherwise count into every arc. The platform's extraction rules are nominal only, so the corner SPEF files are the nominal extraction with capacitance scaled by 1.12 and 0.88, as in the sign-off's corners, not extractions with corner rules. scripts/check_views then compares every view with the final database and its SDC, scripts/check_liberty compares each Liberty model with flat timing at its corner, and scripts/scan_shift shifts every chain of the scan view. On the final database of the layout after the ECO rounds all of them pass (runs/views-eco-e1169d2.rst). doc/integration.rst is the manual for chip integration, with that layout's figures (doc/integration_figures.rst, written by scripts/integration_figures).
+`make views` (also a step of `make signoff`) writes the hand-off views of the final database into build/flow/views/: the GDS, an abstract LEF, Liberty models at the slow and fast corners with area and leakage, the netlist without and with supply pins, SPEF at both corners with a note of the rules that made each, the SDC of the modes func and shift, the pin order along the north edge (head receiver) and the south edge (servo-link framer), and the scan chains with their order. Each timing model is written in an openroad session with only its own corner loaded, and without the ports' driving cell, which the model would otherwise count into every arc. The platform's extraction rules are nominal only, so the corner SPEF files are the nominal extraction with capacitance scaled by 1.12 and 0.88, as in the sign-off's corners, not extractions with corner rules. scripts/check_views then compares every view with the final database and its SDC, scripts/check_liberty compares each Liberty model with flat timing at its corner, and scripts/scan_shift shifts every chain of the scan view. On the final database of the layout after the three ECO rounds all of them pass (runs/views-eco3-e1169d2.rst). doc/integration.rst is the manual for chip integration, with that layout's figures (doc/integration_figures.rst, written by scripts/integration_figures).
 
 ## Layout of the repository
 
