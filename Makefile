@@ -36,7 +36,7 @@ FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan flow/backend.mk flow/global_place_pre.tcl flow/global_place.tcl flow/scan_enable_tree.tcl flow/place.tcl flow/buffer_trees.tcl flow/check.tcl flow/scan_stitch.tcl
 CTS_INPUTS := $(STAMPS)/place flow/backend.mk flow/clock.tcl flow/clock_fanout.tcl flow/rc.tcl
 ROUTE_INPUTS := $(STAMPS)/cts flow/global_route.tcl flow/rc.tcl flow/antennas.tcl flow/detail_route.tcl
-ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_extract.tcl flow/rc.tcl flow/clock_fanout.tcl flow/detail_route.tcl
+ECO_INPUTS := $(STAMPS)/route flow/eco.tcl flow/eco_guides.tcl flow/eco_extract.tcl flow/rc.tcl flow/clock_fanout.tcl flow/detail_route.tcl
 # The ECO stage (three rounds) repairs the routed and extracted block; ECO=0
 # takes the router's own result to the final stage instead. ECO goes into the
 # hashes of the ECO and final stages only, so that the routed database is

@@ -90,25 +90,73 @@ if {![info exists ::eco_setup_margin]} {
   set ::eco_setup_margin 0.03
 }
 utl::info FLW 989 "setup margin $::eco_setup_margin ns"
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
 
 # Only new and resized cells are legalised. Without the lock, the run on the
 # route of e1169d2 moved unchanged neighbours of 8 hold buffers and one
 # resized cell (2,388 um in all, up to 42.7 um), and every net of a moved
 # cell was routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {![dict exists $cells $name] || [dict get $cells $name] ne [cell_state $inst]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+proc legalise_changed {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $::cells $name] || [dict get $::cells $name] ne [cell_state $inst]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  utl::info FLW 979 "[llength $locked] unchanged cells locked for legalisation"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-utl::info FLW 979 "[llength $locked] unchanged cells locked for legalisation"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+
+# The legaliser puts a new cell on the nearest free sites. Lane 1 beside the
+# endpoint left by the second round is filled to 96 to 97% within 40 um
+# (fill cells aside), so a buffer that a run of the third round put there
+# went 50.6 um away, and the repair's estimates of its nets, made where it
+# had put it, were not renewed by the move: the slack read +0.160 ns after
+# legalisation, -0.043 ns with those nets estimated where the cells stood,
+# and -0.075 ns after routing (runs/closure.rst). A round may ask for
+# ::eco_repair_passes passes of repair and legalisation; each legalisation
+# is then followed by a new estimate of every net of a new, changed or moved
+# cell, so that the next pass times the cells where they stand. Rounds that
+# do not ask run one pass as before, without the new estimate.
+set estimate_again [info exists ::eco_repair_passes]
+if {!$estimate_again} {
+  set ::eco_repair_passes 1
+}
+proc estimate_changed_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::cells $name] && [dict get $::cells $name] eq [cell_state $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets [$net getName] 1
+    }
+  }
+  foreach name [dict keys $nets] {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      utl::error FLW 969 "no timing net for $name"
+    }
+    est::estimate_parasitic_net $net
+  }
+  sta::delays_invalid
+  utl::info FLW 970 "[dict size $nets] nets of changed cells estimated again after legalisation"
+}
+for {set pass 1} {$pass <= $::eco_repair_passes} {incr pass} {
+  repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -max_passes 20
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2
+  legalise_changed
+  if {$estimate_again} {
+    report_slack "after pass $pass of"
+    estimate_changed_nets
+    report_slack "with the changed nets estimated again, after pass $pass of"
+  }
 }
 check_placement -verbose
 
@@ -163,14 +211,15 @@ utl::info FLW 984 "$offenders signal nets named in the router's violations"
 # had stopped on their off-grid jogs (DRT-1010); those runs extracted in the
 # ECO session itself, which re-encodes the wires, and a detailed route of the
 # untouched routed database reads them without that error. The global router
-# of this session starts from an empty grid (a probe that routed two nets
-# again reported 31 of 1,979,186 resources in use): it does not see the wires that
-# stay, so it spreads what it routes again over guides that the detailed
-# router then has to bend round those wires. On the route of e1169d2 the
-# 4,016 nets routed again that way grew by 23,906 um, two nets in lane 1
-# from 149 and 74 um to 803 and 928 um, and setup fell to -3.462 ns after
-# extraction (runs/closure.rst). Fewer nets routed again keep their guides
-# short.
+# of this session counts the wires that stay as blockages (a probe that
+# routed two nets again reported 31 of 1,979,186 resources in use, which was
+# first read as an empty grid; the route stage's grid had 4,188,681 before
+# its routes, see flow/eco_guides.tcl), so it sends the nets that it routes
+# again round the places where the wires fill its gcells. On the route of
+# e1169d2 the 4,016 nets routed again that way grew by 23,906 um, two nets
+# in lane 1 from 149 and 74 um to 803 and 928 um, and setup fell to -3.462 ns
+# after extraction (runs/closure.rst). Fewer nets routed again keep their
+# guides short.
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -179,6 +228,15 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 981 "[dict size $touched] nets rerouted"
 global_route -end_incremental -allow_congestion
+# A round may give the nets that it routes again guides over their pins' box
+# in place of their global routes (flow/eco_guides.tcl).
+if {[info exists ::eco_box_guide_span]} {
+  if {![info exists ::eco_box_guide_margin]} {
+    set ::eco_box_guide_margin 1
+  }
+  source [file join $eco_dir eco_guides.tcl]
+  box_guides [dict values $touched]
+}
 
 if {[env_var_equals ECO_SKIP_DETAILED_ROUTE 1]} {
   orfs_write_db $::env(RESULTS_DIR)/5_eco_unrouted.odb

@@ -12,5 +12,12 @@ set ::eco_edits [file join $eco_dir eco_clock_pins.tcl]
 # only (six cells sized up, +0.135 ns on its estimate, -4.523 ns after
 # routing). In both, nets of the changed cells beside lane 1's _26137_,
 # with 60 to 140 um between their pins, were routed over 840 to 1,400 um
-# by the incremental global route, which reported congestion there.
+# by the incremental global route, which reported congestion there. That
+# global route counts the routed wires as blockages; with guides over their
+# pins' box (flow/eco_guides.tcl) the same repair routed at its pins' spread
+# and ended at -0.075 ns, and with two passes and new estimates after each
+# legalisation at -0.081 ns: lane 1 is 97% full there, so the legaliser put
+# the new buffers 40 to 50 um from where the repair wanted them
+# (runs/closure.rst, section ECO rounds: the incremental global route and
+# the legaliser).
 set ::eco_setup_margin -0.1

@@ -35,3 +35,5 @@ eco3-e1169d2-trial,73cd815 with the flow of e1169d2 and flow/eco_round.tcl of 0d
 eco3-e1169d2-sizing,73cd815 with the flow of e1169d2 and the third round with sizing and pin swaps only to a margin of 0.12 ns (twelve threads; 1940 s),ECO stage third round through one antenna round to 0 router violations; final stage stopped,-4.523 func slow on the stage extraction after routing (12 endpoints; -0.011 before; +0.135 on its estimate),-43.2 func slow,+0.033 (flow constraints),congestion at the incremental global route (GRT-0115); two nets routed over 841 and 1404 um,0 router violations,,,,,closure.rst
 eco3-e1169d2,73cd815 with the flow of e1169d2 and flow/eco_round3.tcl of 56260fa (third round: clock pin edit and hold repair only; twelve threads; 1777 s),ECO stage third round through one antenna round to 0 router violations; 6 nets routed again,-0.011 func slow on the stage extraction after routing (1 endpoint),-0.0 func slow,+0.033 (flow constraints),no congestion warning at the incremental global route,0 router violations,,,,,closure.rst
 signoff-eco3-e1169d2,73cd815 with the flow of e1169d2 and three ECO rounds (final stage 585 s; sign-off at 647ef75),routed to GDS after the ECO stage; recorded sign-off SIGNOFF OPEN,-0.011 func slow at sign-off (1 endpoint; recovery +0.468),-0.011 func slow at sign-off,+0.049 func fast at sign-off,0 edges,0 markers (main rules); 0 antenna nets; 0 router violations,2702100 in the final layout (sign-off),0.346 at sign-off,0.360 at sign-off,0.322 at sign-off,signoff-eco3-e1169d2.txt
+eco3-e1169d2-boxguides,73cd815 with the flow of e1169d2 and the third round with box guides (flow/eco_guides.tcl; scripts of a scratch copy; full move set; setup margin 0.12 ns; three threads; trial outside the stage),ECO stage third round through one antenna round to 0 router violations; result not taken further,-0.075 func slow on the stage extraction after routing (4 endpoints; -0.011 before; +0.160 on the repair's estimate),-0.2 func slow,+0.033 (flow constraints),congestion at the incremental global route (GRT-0115); the 9 nets with box guides routed at their HPWL (new buffer's output 147 um for 140),0 router violations,,0.35,0.36,0.32 on the stage extraction,closure.rst
+eco3-e1169d2-boxguides-passes,73cd815 with the flow of e1169d2 and the third round with box guides and two passes of repair and legalisation each followed by a new estimate of the changed nets (scripts of a scratch copy; setup margin 0.12 ns; three threads; trial outside the stage),ECO stage third round through one antenna round to 0 router violations; result not taken further,-0.081 func slow on the stage extraction after routing (5 endpoints; -0.043 and -0.024 ns estimated again after the two passes),-0.2 func slow,+0.033 (flow constraints),congestion at the incremental global route (GRT-0115); 13 nets with box guides; new cells legalised 50.6 and 47.1 um away,0 router violations,,0.35,0.36,0.32 on the stage extraction,closure.rst
