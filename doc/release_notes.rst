@@ -4,7 +4,7 @@ Ordesa-MCE release notes
 Release 1.0
 -----------
 
-Release 1.0 hands the block to chip integration as the routed layout of the RTL frozen at 73cd815, built with the flow of e1169d2 and three ECO rounds on the extracted block. The block is not signed off: two items are open (below). The figures come from the recorded sign-off at commit 647ef75, whose stage inputs are those of this release. The release run (``signoff run signoff/ordesa_mce.toml --release``) and a clean clone's ``make signoff`` (a clone whose empty build folder was filled through the tree stage at an earlier commit with the same stage inputs, then brought to this one) are run on the tagged commit itself, so their record (runs/release-1.0.rst) lands in the commit after the tag.
+Release 1.0 hands the block to chip integration as the routed layout of the RTL frozen at 73cd815, built with the flow of e1169d2 and three ECO rounds on the extracted block. The block is not signed off: two items are open (below). The figures come from the recorded sign-off at commit 647ef75, whose stage inputs are those of this release. The release run (``signoff run signoff/ordesa_mce.toml --release``) and a clean clone's ``make signoff`` (a clone whose empty build folder was filled through the tree stage at an earlier commit with the same stage inputs, then brought to this one) are run on the tagged commit itself, so their record (runs/release-1.0.rst) lands in the commit after the tag. That record gives the release run's verdict (SIGNOFF FAIL on the two open items, 29 checks passed) and the clean clone's: SIGNOFF OPEN with every figure of the recorded run, and the final database, netlist and views identical to those of the working build.
 
 Verdict
 ~~~~~~~

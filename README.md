@@ -2,7 +2,7 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed to GDS and through the recorded sign-off three times. The first route (route stage of 8d6329a, run at 1634d37, runs/signoff-73cd815.txt) missed setup by 1.922 ns and recovery by 0.614 ns, because the flow's wire estimates put the routed wires at a third less capacitance than the sign-off's extraction. The flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes; its route of the same placement (flow e1169d2, run at a58db72) missed setup by 0.256 ns on 10 endpoints and hold by 0.136 ns on 27 SRAM data pins. Two ECO rounds (flow/eco.tcl, flow/eco_round.tcl) then repaired the extracted block and routed the changed nets again (run at 801729c, runs/signoff-eco-e1169d2.txt: setup -0.011 ns on one endpoint, one clock pin at 150.86 ps), and a third round hung that clock pin on a buffer of its own (flow/eco_round3.tcl, flow/eco_clock_pins.tcl). That layout (run at 647ef75, runs/signoff-eco3-e1169d2.txt) stands at SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, antenna, electrical, clocks, hold, recovery, static drop and power among them, and two items are open, each in signoff/pending: setup by 0.011 ns on one endpoint in lane 1, and the mutant bar (runs/closure.rst). Unless a row names another run, layout figures are those of the sign-off at 647ef75.
+The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed to GDS and through the recorded sign-off three times. The first route (route stage of 8d6329a, run at 1634d37, runs/signoff-73cd815.txt) missed setup by 1.922 ns and recovery by 0.614 ns, because the flow's wire estimates put the routed wires at a third less capacitance than the sign-off's extraction. The flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes; its route of the same placement (flow e1169d2, run at a58db72) missed setup by 0.256 ns on 10 endpoints and hold by 0.136 ns on 27 SRAM data pins. Two ECO rounds (flow/eco.tcl, flow/eco_round.tcl) then repaired the extracted block and routed the changed nets again (run at 801729c, runs/signoff-eco-e1169d2.txt: setup -0.011 ns on one endpoint, one clock pin at 150.86 ps), and a third round hung that clock pin on a buffer of its own (flow/eco_round3.tcl, flow/eco_clock_pins.tcl). That layout (run at 647ef75, runs/signoff-eco3-e1169d2.txt) stands at SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, antenna, electrical, clocks, hold, recovery, static drop and power among them, and two items are open, each in signoff/pending: setup by 0.011 ns on one endpoint in lane 1, and the mutant bar (runs/closure.rst). Unless a row names another run, layout figures are those of the sign-off at 647ef75. Release 1.0 is that layout, tagged `v1.0` at commit 53bb992: its release run fails on those two items, as the release bars allow none open, and a clean clone's `make signoff` rebuilt every result and reproduced these figures (runs/release-1.0.rst).
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
@@ -31,7 +31,7 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 | Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.507 ns in the functional mode, 49 endpoints, TNS -4.5 ns (open: map read data into the register block); `xbar` +1.967, `reduce` +0.367, `broadcast` +1.586 | flow 73cd815 (runs/closure.rst; -0.345 ns for RTL 2522a49 with flow 102aa62) |
 | Setup, slow corner, after the clock tree | met | -0.010 ns in the functional mode, 2 endpoints (open); hold +0.068 ns slow, +0.049 ns fast; `xbar` +1.682, `reduce` +0.544, `broadcast` +1.315 | clock stage, flow 73cd815, placement parasitics (-0.978 ns for RTL 2522a49) |
 | Global routing | no overflow | 0 overflowed edges | flow 73cd815 (runs/closure.rst) |
-| Setup, every mode and corner, final | met | -0.011 ns at the slow corner (1 of 32,184 endpoints), inside lane 1 from its `a_select` register into `part_final_sum` (open; two runs of a third round that repaired it to a margin of 0.12 ns ended at -1.046 and -4.523 ns after routing, runs/closure.rst); recovery +0.468 ns | sign-off slack, flow e1169d2 with the ECO rounds (-0.256 ns before the ECO rounds, -1.922 ns for the route of 8d6329a, -2.417 ns for flow 102aa62) |
+| Setup, every mode and corner, final | met | -0.011 ns at the slow corner (1 of 32,184 endpoints), inside lane 1 from its `a_select` register into `part_final_sum` (open; four runs of a third round that repaired it to a margin of 0.12 ns ended at -1.046 and -4.523 ns after routing, and at -0.075 and -0.081 ns with box guides, runs/closure.rst); recovery +0.468 ns | sign-off slack, flow e1169d2 with the ECO rounds (-0.256 ns before the ECO rounds, -1.922 ns for the route of 8d6329a, -2.417 ns for flow 102aa62) |
 | Hold, every mode and corner, final | met | +0.049 ns at the fast corner (plate 0's bank enable into its SRAM's `A_MEN`), +0.168 ns at the slow corner | sign-off slack, flow e1169d2 with the ECO rounds (-0.136 ns before the ECO rounds) |
 | Group `xbar` | met | +0.346 ns | sign-off, flow e1169d2 with the ECO rounds |
 | Group `reduce` | met | +0.360 ns | sign-off, flow e1169d2 with the ECO rounds |
@@ -50,15 +50,15 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`); the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the route of the frozen RTL with them and three ECO rounds on the extracted block (flow/eco.tcl, flow/eco_round.tcl), with hold, recovery, clocks, slew, capacitance and fanout met and setup within 0.011 ns at the sign-off; the hand-off views of that layout, built and checked, and the project's own checks on it, the four-state simulation included (runs/views-eco3-e1169d2.rst); the integration manual's figures generated from the views and sign-off (scripts/integration_figures); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
+Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`); the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the route of the frozen RTL with them and three ECO rounds on the extracted block (flow/eco.tcl, flow/eco_round.tcl), with hold, recovery, clocks, slew, capacitance and fanout met and setup within 0.011 ns at the sign-off; the hand-off views of that layout, built and checked, and the project's own checks on it, the four-state simulation included (runs/views-eco3-e1169d2.rst); the integration manual's figures generated from the views and sign-off (scripts/integration_figures); release 1.0 (tag `v1.0`, 53bb992) with its release run and a clean clone's rebuild that reproduced every result (runs/release-1.0.rst); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
-- The frozen RTL's layout after the three ECO rounds, recorded sign-off at 647ef75: setup -0.011 ns on one endpoint inside lane 1. The first two rounds repaired it on their estimate and their routing gave most of that back; two runs of the third that repaired it to a larger margin made it worse (-1.046 and -4.523 ns), because the ECO's incremental global route reported congestion beside the changed cells and routed their nets many times their pin spread. The cause of that congestion was not found; in signoff/pending with its figure (runs/closure.rst).
+- The frozen RTL's layout after the three ECO rounds, recorded sign-off at 647ef75: setup -0.011 ns on one endpoint inside lane 1. Six ECO repairs of it were routed and extracted and none left it better. The ECO session's incremental global route counts the routed wires as blockages and sent the repaired nets round; guides over each net's pins (flow/eco_guides.tcl) route them at their pins' spread, but lane 1 is 97% full beside the path, so the legaliser puts new cells 40 to 50 um away and the last two runs ended at -0.075 and -0.081 ns. A later clock on the capture register is not yet tried; in signoff/pending with its figure (runs/closure.rst, section ECO rounds: the incremental global route and the legaliser).
 - Its placement misses the placed bound by 0.131 ns (map read data into the register block).
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
-- Release 1.0 (doc/release_notes.rst: views, figures and open items) is this layout with the items above open. Its release run and a clean clone's `make signoff` run on the commit tagged `v1.0` and are recorded in the commit after it (runs/release-1.0.rst). The clean clone is the one of 0d791cf that built synthesis, the floorplan, placement and the tree, with an empty build folder and HOME, at low priority beside the closure runs on 25 December; its floorplan, placed and tree databases are byte for byte those of the working build. Its first detailed route was ended by the kernel for lack of memory while a sign-off ran beside it. Brought to the tagged commit, whose stage inputs are the same, it goes on from its tree stage, so its time is the sum of two runs.
+- The ECO scripts after the tag (flow/eco.tcl, flow/eco_guides.tcl, flow/eco_round3.tcl) give rounds box guides and repeated repair passes on request; no round asks yet, but the ECO stages' inputs changed, so the next `make final` runs the three rounds again, and whether they repeat the recorded layout is still to be seen.
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
@@ -71,7 +71,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
     make ci
 
-runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks, the view check on a small block and the integration figures' check on small views) and the sign-off's lock, design, bench, coverage and mutant checks (on six cores), and beside them the flow through global placement (global placement on eight threads) with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift; the log of the checks on the sources is printed when both are done, and either failing fails the run. `.ci/run` calls it. A clean-clone run of commit 801729c with an empty HOME passed every step in 1,519 s (25 minutes 19 seconds; 41 minutes 36 seconds at 5d8992e with everything in one line and global placement on four threads), still over the 20 minutes aimed at: synthesis 288 s, the floorplan 126 s and timing-driven global placement 888 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
+runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks, the view check on a small block and the integration figures' check on small views) and the sign-off's lock, design, bench, coverage and mutant checks (on six cores), and beside them the flow through global placement (global placement on eight threads) with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift; the log of the checks on the sources is printed when both are done, and either failing fails the run. `.ci/run` calls it. CI on a clean checkout of dfea72d passed in 1,217 s (20 minutes 17 seconds; 1,519 s for a clean-clone run of 801729c with an empty HOME, 41 minutes 36 seconds at 5d8992e with everything in one line and global placement on four threads), just over the 20 minutes aimed at: synthesis 288 s, the floorplan 126 s and timing-driven global placement 888 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree on eight, routing, the ECO stage and the final stage on twelve), runs the whole sign-off on it, and then the project's own checks on the final database.
 
