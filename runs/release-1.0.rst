@@ -51,11 +51,11 @@ The clone is /var/cache/ordesa-rel, cloned from the repository with an empty bui
      - 14:47 to 15:23 UTC, beside the end of an ECO trial
      - 2,130 s
 
-The stages took 22,802 s (6 h 20 min) in all, in two runs on different days, each shared with other work; with the sign-off, checks and views, about 7 h. This is the sum of parts, not the time of one uninterrupted run.
+The stages took 22,802 s (6 h 20 min) in all, in two runs on 25 December, each shared with other work; with the sign-off, checks and views, about 7 h. This is the sum of parts, not the time of one uninterrupted run.
 
 Results of the clone:
 
-- ``signoff run`` (runs/signoff-clean-clone-1.0.txt): SIGNOFF OPEN, 28 passed, open: mutants and slack, not applicable: lock (the clone lies outside the folder that holds the locked limits, so there was nothing to compare; the release run in the working tree passed lock), frozen, rebuilt, levels. Every figure of its report equals that of the recorded run at 647ef75 except the bench's simulation time (43.3 s against 29.7 s, under the load of the ECO trial; the bench check passed): setup -0.01114 ns, hold +0.049043 ns, 72,112 timed endpoints, 166.59 mW, 2.7021e+06 um2 of cells, 1.5667e+07 um of wire.
+- ``signoff run`` (runs/signoff-clean-clone-1.0.txt, its output with the lock line shortened): SIGNOFF OPEN, 28 passed, open: mutants and slack, not applicable: lock (the clone lies outside the folder that holds the locked limits, so there was nothing to compare; the release run in the working tree passed lock), frozen, rebuilt, levels. Every figure of its report equals that of the recorded run at 647ef75 except the bench's simulation time (43.3 s against 29.7 s, under the load of the ECO trial; the bench check passed): setup -0.01114 ns, hold +0.049043 ns, 72,112 timed endpoints, 166.59 mW, 2.7021e+06 um2 of cells, 1.5667e+07 um of wire.
 - The project's checks on the clone's final database: scripts/check_floorplan (0 faults), scripts/check_layout (0 faults), scripts/clock_report (PASS), scripts/scan_shift (8 chains, 15,656 flops), scripts/four_state_sim (589 clk and 111 ring_clk cycles); views: scripts/check_views (0 faults), scripts/check_liberty (9 of 9 within 5% at each corner), scan_shift on the scan view (PASS).
 - Files compared with the working build: 2_floorplan.odb, 3_place.odb, 4_cts.odb, 5_3_fillcell.odb, 5_eco_round1.odb, 5_eco_round2.odb, 5_eco_round3.odb, 6_final.odb and 6_final.v are identical byte for byte (md5); 6_final.spef differs only in its ``*DATE`` line; 6_final.gds differs only in the dates of its 205 BGNLIB and BGNSTR records (a record-by-record comparison that skips those two record types' contents gave equal SHA-256 over 23,386,864 records); of the views, the two Liberty models, the LEF, the netlist, the SDC of ``func`` and the scan chains are identical.
 
