@@ -16,7 +16,22 @@
 # typical corner in that sign-off its data into the SRAM's write data
 # (A_DIN) had 5.89 ns of setup slack and its own data from u_regs'
 # map_wdata 5.23 ns; the hold repair after this edit times both.
-set clock_pins {{u_xbar.g_plate\[2\].map_data\[10\]$_DFF_P_/CLK}}
+#
+# Lane 1's part_final_sum[168] and part_final_carry[169] capture the one
+# path left at -0.011 ns and the next one, which no setup repair by ECO has
+# closed (runs/closure.rst, section ECO rounds: the incremental global route
+# and the legaliser). Their clock pins get a buffer of their own too, so
+# that their clock arrives later by its delay (useful skew). On the final
+# database of the third round with the flow's extraction, their outgoing
+# paths have +2.807 and +2.744 ns of setup slack at the slow corner, and
+# their incoming paths +0.491 and +0.503 ns of hold slack at the fast corner,
+# where the hold repair after this edit times them again. This edit has not
+# yet run.
+set clock_pins {
+  {u_xbar.g_plate\[2\].map_data\[10\]$_DFF_P_/CLK}
+  {g_lane\[1\].u_lane.part_final_sum\[168\]$_DFF_P_/CLK}
+  {g_lane\[1\].u_lane.part_final_carry\[169\]$_DFF_P_/CLK}
+}
 set clock_pin_buffer sg13g2_buf_4
 
 set block [ord::get_db_block]

@@ -1,7 +1,9 @@
 # settings of the third ECO round (flow/eco_round.tcl)
 # The round hangs the one register clock pin over the clock slew limit in
-# the sign-off of the second round's layout (801729c) on a buffer of its own
-# (flow/eco_clock_pins.tcl), and repairs hold as every round does.
+# the sign-off of the second round's layout (801729c), and the clock pins of
+# the two lane 1 registers that capture the worst setup paths, each on a
+# buffer of its own (flow/eco_clock_pins.tcl), and repairs hold as every
+# round does.
 set ::eco_edits [file join $eco_dir eco_clock_pins.tcl]
 
 # It repairs no setup path: the margin of -0.1 ns leaves the one endpoint
@@ -21,3 +23,8 @@ set ::eco_edits [file join $eco_dir eco_clock_pins.tcl]
 # (runs/closure.rst, section ECO rounds: the incremental global route and
 # the legaliser).
 set ::eco_setup_margin -0.1
+
+# The nets that the round routes again, the changed clock nets among them,
+# get guides over their pins' box, since the session's global route sent
+# repaired nets in lane 1 round (flow/eco_guides.tcl).
+set ::eco_box_guide_span 400

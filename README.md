@@ -58,7 +58,7 @@ Open:
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - Mutants: 24 of 30 against 26; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
-- The ECO scripts after the tag (flow/eco.tcl, flow/eco_guides.tcl, flow/eco_round3.tcl) give rounds box guides and repeated repair passes on request; no round asks yet, but the ECO stages' inputs changed, so the next `make final` runs the three rounds again, and whether they repeat the recorded layout is still to be seen.
+- After the tag, the third ECO round also hangs the clock pins of lane 1's `part_final_sum[168]` and `part_final_carry[169]` on buffers of their own, so that they capture later (their outgoing paths have over 2.7 ns of setup slack), and gives the nets that it routes again box guides (flow/eco_round3.tcl, flow/eco_clock_pins.tcl). This has not run yet: the ECO stages' inputs changed, so the next `make final` runs the three rounds again.
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
