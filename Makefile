@@ -134,6 +134,7 @@ signoff: final
 	scripts/check_layout --routed $(RESULTS)/6_final.odb || status=1; \
 	scripts/clock_report $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc --spef $(RESULTS)/6_final.spef \
 	  --out $(FLOW_BUILD)/clock_report_final.tsv || status=1; \
+	scripts/clock_gate_report $(RESULTS)/6_final.odb --out $(FLOW_BUILD)/clock_gates_final.tsv || status=1; \
 	scripts/scan_shift $(RESULTS)/6_final.odb $(FLOW_BUILD)/scan_chains.tsv || status=1; \
 	scripts/four_state_sim $(RESULTS)/6_final.odb --work $(FLOW_BUILD)/four_state_final || status=1; \
 	$(MAKE) --no-print-directory do-views || status=1; \
@@ -197,6 +198,7 @@ check-layout: final
 
 clock-report: cts
 	scripts/clock_report $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc --out $(FLOW_BUILD)/clock_report.tsv
+	scripts/clock_gate_report $(RESULTS)/4_cts.odb --out $(FLOW_BUILD)/clock_gates.tsv
 
 four-state: synth
 	scripts/four_state_sim $(RESULTS)/1_2_yosys.v
