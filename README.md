@@ -2,15 +2,15 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed to GDS and through the recorded sign-off three times. The first route (route stage of 8d6329a, run at 1634d37, runs/signoff-73cd815.txt) missed setup by 1.922 ns and recovery by 0.614 ns, because the flow's wire estimates put the routed wires at a third less capacitance than the sign-off's extraction. The flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes; its route of the same placement (flow e1169d2, run at a58db72) missed setup by 0.256 ns on 10 endpoints and hold by 0.136 ns on 27 SRAM data pins. Two ECO rounds (flow/eco.tcl, flow/eco_round.tcl) then repaired the extracted block and routed the changed nets again (run at 801729c, runs/signoff-eco-e1169d2.txt: setup -0.011 ns on one endpoint, one clock pin at 150.86 ps), and a third round hung that clock pin on a buffer of its own (flow/eco_round3.tcl, flow/eco_clock_pins.tcl). That layout (run at 647ef75, runs/signoff-eco3-e1169d2.txt) stands at SIGNOFF OPEN: 28 checks pass, DRC, LVS, routing, antenna, electrical, clocks, hold, recovery, static drop and power among them, and two items are open, each in signoff/pending: setup by 0.011 ns on one endpoint in lane 1, and the mutant bar (runs/closure.rst). Unless a row names another run, layout figures are those of the sign-off at 647ef75. Release 1.0 is that layout, tagged `v1.0` at commit 53bb992: its release run fails on those two items, as the release bars allow none open, and a clean clone's `make signoff` rebuilt every result and reproduced these figures (runs/release-1.0.rst).
+The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed to GDS and through the recorded sign-off five times. The first route (route stage of 8d6329a, run at 1634d37, runs/signoff-73cd815.txt) missed setup by 1.922 ns and recovery by 0.614 ns, because the flow's wire estimates put the routed wires at a third less capacitance than the sign-off's extraction. The flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes; its route of the same placement (flow e1169d2, run at a58db72) missed setup by 0.256 ns on 10 endpoints and hold by 0.136 ns on 27 SRAM data pins. Two ECO rounds (flow/eco.tcl, flow/eco_round.tcl) then repaired the extracted block and routed the changed nets again (run at 801729c, runs/signoff-eco-e1169d2.txt: setup -0.011 ns on one endpoint, one clock pin at 150.86 ps), and a third round hung that clock pin on a buffer of its own (flow/eco_round3.tcl, flow/eco_clock_pins.tcl; run at 647ef75, runs/signoff-eco3-e1169d2.txt: setup still -0.011 ns). Release 1.0 is that layout, tagged `v1.0` at commit 53bb992 (runs/release-1.0.rst). The third round now also hangs the clock pins of the two lane 1 registers that capture the worst paths on buffers of their own, so that they capture later (useful skew). That layout (run at 0800ebf, runs/signoff-eco3skew-e1169d2.txt) stands at SIGNOFF OPEN with one item open: 29 checks pass, setup (+0.014 ns), hold, recovery, DRC, LVS, routing, antenna, electrical, clocks, static drop and power among them, and the mutant bar is open (24 of 30 against 26, in signoff/pending; runs/closure.rst, runs/bench-mutants.rst). Unless a row names another run, layout figures are those of the sign-off at 0800ebf. Release 1.1 is this layout, tagged `v1.1`; its release run and a clean clone's rebuild run on the tagged commit, so their record lands after it (doc/release_notes.rst).
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
-Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The placement of the RTL frozen at 73cd815 by unit, coloured by unit with its regions drawn, is runs/placement-units.png (`make picture`, flow of commit 73cd815). The routed block of the netlist of RTL 2522a49 (flow 102aa62), from its final report, is runs/routed-102aa62.png, and that of the RTL frozen at 73cd815 after the three ECO rounds is runs/routed-eco3-e1169d2.png (runs/routed-eco-e1169d2.png after two).
+Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report from 6_final.odb and reduced to 2400 pixels wide. The placement of the RTL frozen at 73cd815 by unit, coloured by unit with its regions drawn, is runs/placement-units.png (`make picture`, flow of commit 73cd815). The routed block of the netlist of RTL 2522a49 (flow 102aa62), from its final report, is runs/routed-102aa62.png, and that of the RTL frozen at 73cd815 after the three ECO rounds with the later clock is runs/routed-eco3skew-e1169d2.png (runs/routed-eco3-e1169d2.png without the later clock, runs/routed-eco-e1169d2.png after two rounds).
 
 ## Targets and results
 
-Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_mce.toml --record -j 12` at commit 647ef75 on the routed layout of the RTL frozen at 73cd815 with the flow of e1169d2 and its three ECO rounds (runs/signoff-eco3-e1169d2.txt, runs/signoff.csv), unless the row names another run. The same route after two ECO rounds (sign-off at 801729c, runs/signoff-eco-e1169d2.txt), the same route without the ECO rounds (sign-off at a58db72, runs/signoff-e1169d2.txt), the route of 8d6329a (sign-off at 1634d37, runs/signoff-73cd815.txt) and flow 102aa62 (RTL 2522a49, sign-off at 29aba8a, runs/signoff-102aa62.txt) are named where their figure is compared or is the only one. The first layout (RTL 8fb704c, runs/first-layout.rst) is named where its figure is the only one.
+Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_mce.toml --record -j 12` at commit 0800ebf on the routed layout of the RTL frozen at 73cd815 with the flow of e1169d2 and its three ECO rounds, the third with the later clock on lane 1's capture registers (runs/signoff-eco3skew-e1169d2.txt, runs/signoff.csv), unless the row names another run. The same layout without the later clock (sign-off at 647ef75, release 1.0, runs/signoff-eco3-e1169d2.txt), the same route after two ECO rounds (sign-off at 801729c, runs/signoff-eco-e1169d2.txt), the same route without the ECO rounds (sign-off at a58db72, runs/signoff-e1169d2.txt), the route of 8d6329a (sign-off at 1634d37, runs/signoff-73cd815.txt) and flow 102aa62 (RTL 2522a49, sign-off at 29aba8a, runs/signoff-102aa62.txt) are named where their figure is compared or is the only one. The first layout (RTL 8fb704c, runs/first-layout.rst) is named where its figure is the only one.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -31,12 +31,12 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 | Setup, slow corner, after placement | WNS no worse than -0.376 ns | -0.507 ns in the functional mode, 49 endpoints, TNS -4.5 ns (open: map read data into the register block); `xbar` +1.967, `reduce` +0.367, `broadcast` +1.586 | flow 73cd815 (runs/closure.rst; -0.345 ns for RTL 2522a49 with flow 102aa62) |
 | Setup, slow corner, after the clock tree | met | -0.010 ns in the functional mode, 2 endpoints (open); hold +0.068 ns slow, +0.049 ns fast; `xbar` +1.682, `reduce` +0.544, `broadcast` +1.315 | clock stage, flow 73cd815, placement parasitics (-0.978 ns for RTL 2522a49) |
 | Global routing | no overflow | 0 overflowed edges | flow 73cd815 (runs/closure.rst) |
-| Setup, every mode and corner, final | met | -0.011 ns at the slow corner (1 of 32,184 endpoints), inside lane 1 from its `a_select` register into `part_final_sum` (open; four runs of a third round that repaired it to a margin of 0.12 ns ended at -1.046 and -4.523 ns after routing, and at -0.075 and -0.081 ns with box guides, runs/closure.rst); recovery +0.468 ns | sign-off slack, flow e1169d2 with the ECO rounds (-0.256 ns before the ECO rounds, -1.922 ns for the route of 8d6329a, -2.417 ns for flow 102aa62) |
+| Setup, every mode and corner, final | met | +0.014 ns at the slow corner, inside lane 1 from its `a_select` register into `part_sum[98]`, after the later clock on `part_final_sum[168]` and `part_final_carry[169]` (-0.011 ns into `part_final_sum[168]` without it, at 647ef75; six ECO repairs of that endpoint left it no better, runs/closure.rst); recovery +0.468 ns | sign-off slack, flow e1169d2 with the ECO rounds (-0.256 ns before the ECO rounds, -1.922 ns for the route of 8d6329a, -2.417 ns for flow 102aa62) |
 | Hold, every mode and corner, final | met | +0.049 ns at the fast corner (plate 0's bank enable into its SRAM's `A_MEN`), +0.168 ns at the slow corner | sign-off slack, flow e1169d2 with the ECO rounds (-0.136 ns before the ECO rounds) |
 | Group `xbar` | met | +0.346 ns | sign-off, flow e1169d2 with the ECO rounds |
 | Group `reduce` | met | +0.360 ns | sign-off, flow e1169d2 with the ECO rounds |
 | Group `broadcast` | met | +0.322 ns | sign-off, flow e1169d2 with the ECO rounds |
-| Clock tree, port registers within the skew window | 0.5 ns (`clk`), 1.2 ns (`ring_clk`) | 0.127 ns and 0.014 ns from the mean at the slow corner; `clk` insertion 2.58 to 3.44 ns at 15,469 sinks, 0.86 ns from first to last (the SRAMs' delayed branches included) | scripts/clock_report, flow e1169d2 with the ECO rounds (runs/views-eco3-e1169d2.rst) |
+| Clock tree, port registers within the skew window | 0.5 ns (`clk`), 1.2 ns (`ring_clk`) | 0.127 ns and 0.014 ns from the mean at the slow corner; `clk` insertion 2.58 to 3.44 ns at 15,469 sinks, 0.86 ns from first to last (the SRAMs' delayed branches included) | scripts/clock_report, flow e1169d2 with the ECO rounds (runs/views-eco3skew-e1169d2.rst) |
 | Clock slew and port skew | 150 ps; port registers within 0.5 ns (`clk`) and 1.2 ns (`ring_clk`) of the mean | 76.02 ps at the typical corner on the worst register clock pin (150.86 ps on plate 2's `map_data[10]` before the third ECO round gave it a buffer of its own); port skew 0.165 ns at the slow corner | sign-off clocks, flow e1169d2 with the ECO rounds |
 | Electrical | Liberty and SDC limits, buffered ports | no pin over a slew, capacitance or fanout limit | sign-off electrical, flow e1169d2 with the ECO rounds |
 | Routing on Metal1 to Metal5, TopMetal2 untouched, fill cells only | clean | no router violation, no signal net open | sign-off routing, flow e1169d2 with the ECO rounds (scripts/check_layout: first layout) |
@@ -45,20 +45,19 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 | DRC | clean | 0 markers of 590 main rules (the kit's extra rules are not run above 10,000 cells) | sign-off drc, flow e1169d2 with the ECO rounds |
 | Power, workload at 7.518 ns | reported | 166.6 mW at the typical corner over 87.1 us of the pose stream | sign-off power, flow e1169d2 with the ECO rounds (166.5 mW before the ECO rounds) |
 | Static drop per rail | 3% at most | VDD 1.73 mV (0.144%), VSS 1.93 mV (0.161%), fed at the 66 TopMetal1 pin shapes of each rail | sign-off ir, flow e1169d2 with the ECO rounds |
-| Scan chains on the final netlist | every chain shifts | 8 chains (187 flops on `ring_clk`, 2,209 or 2,210 on `clk`) pass | scripts/scan_shift in `make do-views`, flow e1169d2 with the ECO rounds (runs/views-eco3-e1169d2.rst) |
-| Four-state simulation, no control output unknown after reset | pass | pass (589 clk and 111 ring_clk cycles, 6 poses, 3 ring requests) | scripts/four_state_sim on the final database, flow e1169d2 with the ECO rounds (runs/views-eco3-e1169d2.rst) |
+| Scan chains on the final netlist | every chain shifts | 8 chains (187 flops on `ring_clk`, 2,209 or 2,210 on `clk`) pass | scripts/scan_shift in `make do-views`, flow e1169d2 with the ECO rounds (runs/views-eco3skew-e1169d2.rst) |
+| Four-state simulation, no control output unknown after reset | pass | pass (589 clk and 111 ring_clk cycles, 6 poses, 3 ring requests) | scripts/four_state_sim on the final database, flow e1169d2 with the ECO rounds (runs/views-eco3skew-e1169d2.rst) |
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`); the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the route of the frozen RTL with them and three ECO rounds on the extracted block (flow/eco.tcl, flow/eco_round.tcl), with hold, recovery, clocks, slew, capacitance and fanout met and setup within 0.011 ns at the sign-off; the hand-off views of that layout, built and checked, and the project's own checks on it, the four-state simulation included (runs/views-eco3-e1169d2.rst); the integration manual's figures generated from the views and sign-off (scripts/integration_figures); release 1.0 (tag `v1.0`, 53bb992) with its release run and a clean clone's rebuild that reproduced every result (runs/release-1.0.rst); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
+Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`); the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the route of the frozen RTL with them and three ECO rounds on the extracted block (flow/eco.tcl, flow/eco_round.tcl), and, in the third, a later clock on the two lane 1 registers that capture the worst paths, with setup (+0.014 ns), hold, recovery, clocks, slew, capacitance and fanout met at the sign-off (run at 0800ebf); the hand-off views of that layout, built and checked, and the project's own checks on it, the four-state simulation included (runs/views-eco3skew-e1169d2.rst); where each clock gate stands against its registers, measured (scripts/clock_gate_report); the integration manual's figures generated from the views and sign-off (scripts/integration_figures); release 1.0 (tag `v1.0`, 53bb992) with its release run and a clean clone's rebuild that reproduced every result (runs/release-1.0.rst); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
-- The frozen RTL's layout after the three ECO rounds, recorded sign-off at 647ef75: setup -0.011 ns on one endpoint inside lane 1. Six ECO repairs of it were routed and extracted and none left it better. The ECO session's incremental global route counts the routed wires as blockages and sent the repaired nets round; guides over each net's pins (flow/eco_guides.tcl) route them at their pins' spread, but lane 1 is 97% full beside the path, so the legaliser puts new cells 40 to 50 um away and the last two runs ended at -0.075 and -0.081 ns. A later clock on the capture register is not yet tried; in signoff/pending with its figure (runs/closure.rst, section ECO rounds: the incremental global route and the legaliser).
-- Its placement misses the placed bound by 0.131 ns (map read data into the register block).
+- Mutants: 24 of 30 against 26, the one item open in the recorded sign-off at 0800ebf; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
+- The frozen RTL's placement misses the placed bound by 0.131 ns (map read data into the register block).
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
-- Mutants: 24 of 30 against 26; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
-- After the tag, the third ECO round also hangs the clock pins of lane 1's `part_final_sum[168]` and `part_final_carry[169]` on buffers of their own, so that they capture later (their outgoing paths have over 2.7 ns of setup slack), and gives the nets that it routes again box guides (flow/eco_round3.tcl, flow/eco_clock_pins.tcl). This has not run yet: the ECO stages' inputs changed, so the next `make final` runs the three rounds again.
+- One gate serves every register of an enable, so the registers of a gate spread over a median of 160 by 68 um and up to 975 by 178 um; a gate stands a median of 26 um from their centroid (runs/closure.rst, section Layout of the frozen RTL).
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
