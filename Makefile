@@ -264,7 +264,8 @@ ci-model:
 
 # unit tests that need only the sources; the others take a built database
 UNIT_TESTS := tests/unit/check_adders.sh tests/unit/check_selects.sh tests/unit/check_units.sh tests/unit/rotation_wrap.sh tests/unit/ring_regs.sh \
-	tests/unit/bench_bounds.sh tests/unit/bench_cycles.sh tests/unit/check_views.sh tests/unit/integration_figures.sh
+	tests/unit/bench_bounds.sh tests/unit/bench_cycles.sh tests/unit/check_views.sh tests/unit/integration_figures.sh \
+	tests/unit/clock_gate_report.sh
 
 # proofs that surviving mutants change no output, each also run on a changed
 # copy that must fail; some minutes, so outside CI
