@@ -70,7 +70,7 @@ The installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts 
 
     make ci
 
-runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks, the view check on a small block and the integration figures' check on small views) and the sign-off's lock, design, bench, coverage and mutant checks (on six cores), and beside them the flow through global placement (global placement on eight threads) with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift; the log of the checks on the sources is printed when both are done, and either failing fails the run. `.ci/run` calls it. CI on a clean checkout of dfea72d passed in 1,217 s (20 minutes 17 seconds; 1,519 s for a clean-clone run of 801729c with an empty HOME, 41 minutes 36 seconds at 5d8992e with everything in one line and global placement on four threads), just over the 20 minutes aimed at: synthesis 288 s, the floorplan 126 s and timing-driven global placement 888 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
+runs the model's self-test, accuracy test and generated-file checks, the unit tests that need only the sources (tests/unit: the adder and select checks, the wrap proof, the ring bench, the bench's bound and cycle checks, the view check on a small block, the integration figures' check on small views and the clock gate report's check on small databases) and the sign-off's lock, design, bench, coverage and mutant checks (on six cores), and beside them the flow through global placement (global placement on eight threads) with its checks, `signoff run --early` on the placed database, scripts/check_floorplan and scripts/scan_shift; the log of the checks on the sources is printed when both are done, and either failing fails the run. `.ci/run` calls it. CI on a clean checkout of dfea72d passed in 1,217 s (20 minutes 17 seconds; 1,500 s at cac849d; 1,519 s for a clean-clone run of 801729c with an empty HOME, 41 minutes 36 seconds at 5d8992e with everything in one line and global placement on four threads), just over the 20 minutes aimed at: synthesis 288 s, the floorplan 126 s and timing-driven global placement 888 s take most of it. `make formal` runs the five mutant proofs (13 minutes) outside CI.
 
 `make signoff` builds the routed database and the GDS from a clean checkout (synthesis through placement on four threads, the clock tree on eight, routing, the ECO stage and the final stage on twelve), runs the whole sign-off on it, and then the project's own checks on the final database.
 
