@@ -122,7 +122,7 @@ Each clock pin must be driven at least as strongly as by sg13g2_buf_4, the drive
 Resets
 ------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low, may change at any time without regard to either clock, and may be asserted alone, with the other, or overlapping it in any order. Each must be held low for at least 4 ``ring_clk`` cycles (160 ns) with both clocks running. The core takes 3 to 4 ``clk`` cycles to enter and leave reset, and the ring node accepts the first packet at the third ``ring_clk`` edge after ``ring_rst_n`` rises. What each reset clears and what a request sees during it is given in Ordesa-MCE interface, Resets.
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low, may change at any time without regard to either clock, and may be asserted alone, with the other, or overlapping it in any order. Each must be held low for at least 4 ``ring_clk`` cycles (160 ns) and at least 21 ``clk`` cycles, with both clocks running. The core takes 3 to 4 ``clk`` cycles to enter and leave reset, and the ring node accepts the first packet at the third ``ring_clk`` edge after ``ring_rst_n`` rises. What each reset clears and what a request sees during it is given in Ordesa-MCE interface, Resets.
 
 The resets and ``test_mode`` are timed as asynchronous inputs: from the pin to every register they reach within one core period (7.518 ns in function, 40 ns in shift), with no hold check. ``test_mode`` changes only between tests.
 
@@ -192,7 +192,7 @@ scripts/check_liberty compares setup and hold at three inputs and clock to outpu
 Register ring
 -------------
 
-The ring carries 8-bit bytes on ``ring_clk`` through every node in a loop: the ring master drives the first node's ``ring_in``, each node's ``ring_out`` drives the next node's ``ring_in``, and the last node's ``ring_out`` returns to the master. A request is a 12-byte packet with a hop count, and the node that receives hop count 0 answers with a 10-byte reply in its place. Every other node forwards a packet one ``ring_clk`` cycle later. The master keeps at most one request outstanding on the whole ring and gives up on it after 64 ring cycles. A node replies within 24 ring cycles. The packets, commands, addresses and error cases are specified in Ordesa-MCE interface, Register ring.
+The ring carries 8-bit bytes on ``ring_clk`` through every node in a loop: the ring master drives the first node's ``ring_in``, each node's ``ring_out`` drives the next node's ``ring_in``, and the last node's ``ring_out`` returns to the master. A request is a 12-byte packet with a hop count, and the node that receives hop count 0 answers with a 10-byte reply in its place. Every other node forwards a packet one ``ring_clk`` cycle later. The master keeps at most one request outstanding on the whole ring and gives up on it after 64 ring cycles. A node replies within 24 ring cycles with ``clk`` at 133 MHz. ``clk`` may be slowed down to a period of 80 ns, with the reply bound and reset length that Ordesa-MCE interface gives for that range. The packets, commands, addresses and error cases are specified in Ordesa-MCE interface, Register ring.
 
 The ring's 20 ns budget each way lets a byte cross the die between two nodes in half a ring cycle.
 

@@ -108,6 +108,8 @@ Ports
 
 Every output is driven from a register, except ``scan_out`` in shift mode.
 
+``clk`` may be slowed from 133 MHz down to a period of 80 ns, twice that of ``ring_clk``, so that the handshake of a ring request has returned to idle before the master can send the next. Every rule of this document holds over that range, with the reply bound of Ordering rule and the reset length of Resets.
+
 Pose format
 -----------
 
@@ -145,7 +147,7 @@ Pose input handshake
 
 A pose is accepted in a cycle in which ``pose_in_valid`` and ``pose_in_ready`` are both high at the rising edge of ``clk``. ``pose_in_ready`` depends only on the engine's state, never on ``pose_in_valid``. ``pose_in_data`` and ``pose_in_tag`` are sampled in the accepting cycle only.
 
-The engine works in frames of ``II`` cycles (12 with four multipliers per lane, the built configuration). ``pose_in_ready`` is high in the first cycle of every frame, and in every cycle while the engine holds no pose. A pose accepted by an empty engine starts a new frame in its accepting cycle, so an isolated pose never waits. With ``pose_in_valid`` held high, one pose is accepted every ``II`` cycles.
+The engine works in frames of ``II`` cycles (12 with four multipliers per lane, the built configuration). ``pose_in_ready`` is high in the first cycle of every frame, and in every cycle while the engine holds no pose (see Configuration sets for when a pose stops being held). A pose accepted by an empty engine starts a new frame in its accepting cycle, so an isolated pose never waits. With ``pose_in_valid`` held high, one pose is accepted every ``II`` cycles.
 
 ``pose_in_ready`` is low while the core is in reset (see Resets).
 
@@ -159,7 +161,7 @@ Pose output
 Correction outcome per head
 ---------------------------
 
-Each of the four heads has a lookup point computed from the current pose estimate. A head whose point lies on no plate, or that is the third or fourth head on one plate, contributes a correction of exactly zero (in-plane and vertical) in that pass. Each such pass sets a sticky status bit and increments a counter (see Registers). These cases do not occur in normal operation, but their outcome is fixed so that it can be tested.
+Each of the four heads has a lookup point computed from the current pose estimate. A head whose point lies on no plate, or that is the third or fourth head on one plate, contributes a correction of exactly zero (in-plane and vertical) in that pass. Each such pass sets a sticky status bit and increments a counter (see Registers). The event of pass *n* (0 to 3) of a pose accepted in cycle *t* is recorded at the end of cycle *t* + 6 + 17\ *n*, so a read carried out in cycle *t* + 7 + 17\ *n* or later shows it. An event in the cycle in which a clearing ``STATUS`` read is carried out is not in that read's data and stays set for the next read. These cases do not occur in normal operation, but their outcome is fixed so that it can be tested.
 
 A point is on plate *p* when its cell row lies in 0 to 14 and its cell column in 0 to 31 (the plate's grid has 16 node rows and 33 node columns). The test is made on the offset from the plate's node (0, 0) rounded to 1/64 of a pitch, and is half-open, so a point that rounds onto the last node row or column of a plate is not on it, and one that rounds onto the first is. Where plates overlap, the lowest-numbered plate that holds the point is used. Up to two heads on one plate are served without any effect on the result or the latency.
 
@@ -242,14 +244,14 @@ Ordering rule
 
 The ring has no back-pressure. The master must have at most one request outstanding on the whole ring: it sends the next request only after the reply to the previous one has returned, or after ``RING_TIMEOUT`` ring cycles without a reply. A node takes the request, then sends its reply in place of the consumed packet, so a reply never meets a packet passing through the same node.
 
-The node sends the first byte of its reply at most ``RING_RESPONSE`` = 24 ``ring_clk`` cycles after the last byte of the request arrived, with the clocks at their specified frequencies. Inside the core a request takes at most 20 ``clk`` cycles from ``req`` to ``ack`` for a map access (two in the synchroniser, two to take and carry out the request, one in the scheduler's request register, up to eleven waiting for a free bank cycle, three for read data and one for ``ack``) and six for any other request, whose ``ack`` waits until a head register write has taken effect. At 133 MHz that is at most 150 ns, under four ``ring_clk`` cycles; the rest is the node's framing and the two synchronisers. ``RING_TIMEOUT`` is 64 cycles, which also covers a reply that crosses every other node of a two-engine ring.
+The node sends the first byte of its reply at most ``RING_RESPONSE`` = 24 ``ring_clk`` cycles after the last byte of the request arrived, with the clocks at their specified frequencies. With ``clk`` at any period up to 80 ns the reply begins at most 6 ``ring_clk`` cycles plus 21 ``clk`` cycles after that byte, which stays under ``RING_TIMEOUT``. Inside the core a request takes at most 20 ``clk`` cycles from ``req`` to ``ack`` for a map access (two in the synchroniser, two to take and carry out the request, one in the scheduler's request register, up to eleven waiting for a free bank cycle, three for read data and one for ``ack``) and six for any other request, whose ``ack`` waits until a head register write has taken effect. At 133 MHz that is at most 150 ns, under four ``ring_clk`` cycles; the rest is the node's framing and the two synchronisers. ``RING_TIMEOUT`` is 64 cycles, which also covers a reply that crosses every other node of a two-engine ring.
 
-If a request for a node arrives while the node is still busy with an earlier one (a master that breaks the ordering rule), the new request is dropped without a reply and ``ring_error`` is set. If a packet for another node or a reply arrives while the node is sending its own reply, the packet is forwarded, the rest of the reply is not sent, and ``ring_error`` is set. Packets for other nodes are always forwarded. A packet of the wrong length (``ring_in_valid`` falling before byte 12 of a request, or staying high after it) is dropped without a reply and sets ``ring_error``; bytes up to the next low cycle of ``ring_in_valid`` are ignored. A reply packet is forwarded whatever its length.
+If a request for a node arrives while the node is still busy with an earlier one (a master that breaks the ordering rule), the new request is dropped without a reply and ``ring_error`` is set. If a packet for another node or a reply arrives while the node is sending its own reply, the packet is forwarded, the rest of the reply is not sent, and ``ring_error`` is set. A request with hop count zero and of the wrong length (``ring_in_valid`` falling before byte 12, or staying high after it) is dropped without a reply and sets ``ring_error``; bytes up to the next low cycle of ``ring_in_valid`` are ignored. A packet for another node, request or reply, is forwarded whole whatever its length.
 
 Commands and addresses
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A write stores the data field into the addressed register or map word. A row scale below 16 is taken as 16, which the host must avoid, since the row's result is then too large by a power of two. A read returns it. A commit (address and data ignored) makes the idle configuration set the active one.
+A write stores the data field into the addressed register or map word. A row scale below 16 is taken as 16, which the host must avoid, since the row's result is then too small by a factor of 2^(16 - SCALE). A read returns it. A commit (address and data ignored) makes the idle configuration set the active one.
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +383,7 @@ Bits of a register narrower than the data field are taken from the low end of th
    * - 1
      - ``idle_free``
      - 1
-     - no pose in flight uses the idle set, so it can be written
+     - no pose in flight (see Configuration sets) uses the idle set, so it can be written
    * - 2
      - ``core_reset_seen``
      - 1
@@ -406,7 +408,7 @@ Configuration sets
 
 All configuration registers (head offsets, arm coefficients, solve coefficients, plate origins, pitch and row scales) exist twice, as set 0 and set 1. One is active and the other idle. A pose is computed entirely with the set that was active in its accepting cycle. Writes always go to the idle set. A commit makes the idle set active for every pose accepted from the ``clk`` cycle after the core carries out the commit, and the previously active set becomes idle. The commit's reply is sent after that, so every pose accepted after the reply arrives uses the new set. A write to a head's register takes its value three ``clk`` cycles after the core carries it out, before its reply is sent.
 
-While any pose in flight still uses the idle set (``idle_free`` low, for at most ``AGES`` x ``INTERVAL`` = 84 core cycles after a commit, since a pose counts as in flight until the end of its seventh frame), a write to a configuration register is refused and changes nothing. At the specified clock frequencies a request that follows the commit's reply reaches the core more than 100 core cycles later, after every pose of the old set has left, so the refusal is seen only with a slower core clock. A commit is refused while ``core_reset_seen`` is set, so that a set partly cleared by a reset is never made active. The master reads ``STATUS`` after any reset before it loads and commits a set.
+A pose accepted in cycle *t* is in flight up to cycle *t* + 83, the end of its seventh frame, or up to cycle *t* + 74 if no later pose has been accepted by then, so that the engine holds no pose from its output on. While any pose in flight still uses the idle set (``idle_free`` low, for at most ``AGES`` x ``INTERVAL`` = 84 core cycles after a commit), a write to a configuration register is refused and changes nothing. At the specified clock frequencies a request that follows the commit's reply reaches the core more than 100 core cycles later, after every pose of the old set has left, so the refusal is seen only with a slower core clock. A commit is refused while ``core_reset_seen`` is set, so that a set partly cleared by a reset is never made active. The master reads ``STATUS`` after any reset before it loads and commits a set.
 
 Map
 ~~~
@@ -440,6 +442,6 @@ Each reset is asserted and released independently.
 
 ``ring_rst_n`` resets the ring node: it returns to idle, drops any packet in progress, sets ``core_reset_seen`` and clears ``ring_error``. The core keeps running and poses are not disturbed. A request caught by a ring reset is done whole or not at all, and gets no reply. ``ring_out_valid`` is low while the node is in reset. After ``ring_rst_n`` rises the node ignores ``ring_in`` until it has sampled ``ring_in_valid`` low, so it never starts in the middle of a packet. The first packet may begin at the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises; a packet that begins earlier is ignored whole.
 
-Minimum reset length: each reset must be held low for at least 4 ``ring_clk`` cycles (160 ns) with both clocks running. This covers the synchronisers in both domains and clears both halves of the ring-to-core handshake. Both resets may be asserted together or overlap in any order.
+Minimum reset length: each reset must be held low for at least 4 ``ring_clk`` cycles (160 ns) and at least 21 ``clk`` cycles, with both clocks running. At 133 MHz the first covers the second. This covers the synchronisers in both domains and clears both halves of the ring-to-core handshake. Both resets may be asserted together or overlap in any order.
 
-In test mode (``test_mode`` high) the reset synchronisers are bypassed and ``rst_n`` and ``ring_rst_n`` act directly on the registers of their domains.
+In test mode (``test_mode`` high) the reset synchronisers are bypassed and ``rst_n`` and ``ring_rst_n`` act directly on the registers of their domains. The first packet may then begin at the first rising edge of ``ring_clk`` after ``ring_rst_n`` rises.

@@ -590,7 +590,7 @@ Clocks, resets and crossings
 
 The core reset is synchronised on assertion and on release by flip-flops without reset (``mce_core_reset``). Its second stage drives ``mem_stop``, which clears the bank pin registers' enables at a clock edge, and its third stage drives ``core_rst_n`` one cycle later, the asynchronous reset of the core registers. So a reset never lands inside an SRAM setup or hold window, and the scheduler is still running when the SRAM enables clear. The core enters reset 3 to 4 clk cycles after ``rst_n`` falls and leaves it 3 to 4 cycles after ``rst_n`` rises. ``pose_in_ready`` falls with ``mem_stop`` and rises in the cycle after ``core_rst_n`` is released. The ring reset asserts asynchronously and releases after two ``ring_clk`` edges (``mce_reset_sync``).
 
-Each reset's minimum length is 4 ``ring_clk`` cycles (160 ns). This covers the core's three-stage synchroniser (21 clk cycles), the two-stage synchronisers of each reset's state in the other domain, and the handshake's return to idle on both sides. In test mode both synchronisers are bypassed.
+Each reset's minimum length is 4 ``ring_clk`` cycles (160 ns) and 21 ``clk`` cycles, which are about equal at 133 MHz. This covers the core's three-stage synchroniser, the two-stage synchronisers of each reset's state in the other domain, and the handshake's return to idle on both sides, since a request that the core has taken is answered within 20 ``clk`` cycles. In test mode both synchronisers are bypassed.
 
 Configuration writes and commit
 -------------------------------

@@ -56,7 +56,7 @@ Open:
 - Mutants: 24 of 30 against 26, the one item open in the recorded sign-off at 0800ebf; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
 - The frozen RTL's placement misses the placed bound by 0.131 ns (map read data into the register block).
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
-- The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take.
+- The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take. That period lies outside the range of the core clock (up to 80 ns) over which the interface holds.
 - One gate serves every register of an enable, so the registers of a gate spread over a median of 160 by 68 um and up to 975 by 178 um; a gate stands a median of 26 um from their centroid (runs/closure.rst, section Layout of the frozen RTL).
 - signoff/pending lists every miss with its figure.
 
