@@ -29,7 +29,10 @@ ORFS_ECO := $(ORFS_ANY) NUM_CORES=$(ECO_CORES)
 # The RTL files by name and content; design.json's bench entries leave the
 # netlist as it is.
 DESIGN_FILES := $(or $(VERILOG_FILES),$(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + (d["inc"] or [])))' 2>/dev/null))
-SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/synth.tcl flow/outline.tcl constraints/*.sdc
+# The flow reads its constraints from flow.sdc, so the sign-off's mode files
+# (func.sdc, shift.sdc) leave the layout as it is.
+FLOW_SDC := $(addprefix constraints/,flow.sdc clocks.sdc ports.sdc pose.sdc ring.sdc scan.sdc crossings.sdc config.sdc)
+SYNTH_INPUTS := $(DESIGN_FILES) flow/config.mk flow/synth.tcl flow/outline.tcl $(FLOW_SDC)
 FLOORPLAN_INPUTS := $(STAMPS)/synth flow/config.mk flow/pins.tcl flow/tracks.tcl \
 	flow/routing.tcl flow/macros.tcl flow/fences.tcl flow/rows.tcl flow/regions.tcl flow/region_check.tcl flow/pdn.tcl flow/grid_check.tcl \
 	flow/scan_replace.tcl

@@ -13,5 +13,10 @@ source /opt/signoff/sdc.tcl
 source constraints/pose.sdc
 source constraints/ring.sdc
 source constraints/scan.sdc
+
+# The crossing and reset exceptions hold in shift as well. Each chain stays on
+# one clock, so no shift path crosses between them, and the resets stay
+# released while the chains shift. The configuration registers' two cycles
+# (constraints/config.sdc) are left out, since each of them takes a new bit
+# at every shift edge.
 source constraints/crossings.sdc
-source constraints/config.sdc

@@ -199,7 +199,7 @@ The ring's 20 ns budget each way lets a byte cross the die between two nodes in 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of eight chains, stitched by location and read back from the final database into the scan views. Chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops. Shift runs both clocks at 40 ns (25 MHz) with ``test_mode`` and ``scan_en`` high. ``scan_en`` also opens every clock gate, and ``test_mode`` takes both resets from their pins past the synchronisers. In function both are low. ``scan_out`` is driven from the last flip-flop of its chain through a buffer beside its pin.
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by location and read back from the final database into the scan views. Chain 0 holds the ``ring_clk`` flip-flops and chains 1 to 7 the ``clk`` flip-flops. Shift runs both clocks at 40 ns (25 MHz) with ``test_mode`` and ``scan_en`` high and both resets released. ``scan_en`` also opens every clock gate, and ``test_mode`` takes both resets from their pins past the synchronisers. In function both are low. ``scan_out`` is driven from the last flip-flop of its chain through a buffer beside its pin.
 
 .. include:: integration_figures.rst
    :start-after: .. begin-scan

@@ -613,7 +613,7 @@ The register block sits at the west end beside the ring pins, up to 4.4 mm from 
      - the field takes the data; ``ack`` rises
      - ``ack`` rises
 
-A pose accepted in cycle E + 1 or later uses the new set, and a pose accepted in cycle E or earlier the old one. The strobe registers are reset by the core reset, so a reset never makes a write; the field, data and set registers have no reset. Plate origins, pitch and row scales are held in the register block and written at edge E + 1. Their values reach the lanes and the reduction tree with two cycles (constraints/config.sdc), which the assertions in ``mce_regs`` and ``ordesa_mce`` justify: a set changes only while no pose uses it, and a pose takes it only after a commit, which is a ring request of its own and cannot follow a write within four cycles.
+A pose accepted in cycle E + 1 or later uses the new set, and a pose accepted in cycle E or earlier the old one. The strobe registers are reset by the core reset, so a reset never makes a write; the field, data and set registers have no reset. Plate origins, pitch and row scales are held in the register block and written at edge E + 1. Their values reach the lanes and the reduction tree with two cycles in the functional mode (constraints/config.sdc), which the assertions in ``mce_regs`` and ``ordesa_mce`` justify: a set changes only while no pose uses it, and a pose takes it only after a commit, which is a ring request of its own and cannot follow a write within four cycles.
 
 The active set stays one register in the register block that every unit reads in the same cycle. After the tree of flow 102aa62 none of its paths missed (its worst slack was +0.855 ns, into the register block's own plate origins), so it is not copied into each unit.
 
