@@ -58,6 +58,7 @@ Open:
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take. That period lies outside the range of the core clock (up to 80 ns) over which the interface holds.
 - One gate serves every register of an enable, so the registers of a gate spread over a median of 160 by 68 um and up to 975 by 178 um; a gate stands a median of 26 um from their centroid (runs/closure.rst, section Layout of the frozen RTL).
+- The shift mode no longer takes the configuration registers' two cycles (constraints/shift.sdc), so its paths out of those registers are checked at one 40 ns period. The recorded sign-off of the released layout with that change is still to be made: the layout is being rebuilt from an empty build folder (runs/shift-mode.rst), and until then the figures above are those of the sign-off at 0800ebf, whose shift mode gave those paths two periods.
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
