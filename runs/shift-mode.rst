@@ -41,4 +41,4 @@ A first look on the clock stage's database of the rebuild (4_cts.odb, propagated
 State of the runs
 -----------------
 
-The build folder was empty, so the released layout is being rebuilt from committed files with ``make final`` at 2597c3c (the stage inputs of release 1.1, the synthesis hash aside), on the pinned thread counts. Finished: synthesis 352 s, floorplan 153 s, placement 1,316 s, clock tree 446 s, route 10,437 s. The route repeats the recorded one: 76,289 violations after the first iteration, none from the 18th, and antenna rounds of 158 nets with 278 diodes, 22 with 46 and 2 with 2. ECO round 1 took 3,494 s and ends at -0.020 ns after routing, and round 2 took 3,883 s and ends at -0.011 ns, both as recorded in runs/release-1.1.rst. Round 3 and the final stage are running, and the recorded sign-off of the released layout with the new shift constraints follows them, so the shift mode's figures of the released layout are not yet measured. The record is completed with that run.
+The build folder was empty, so the released layout is being rebuilt from committed files with ``make final`` at 2597c3c (the stage inputs of release 1.1, the synthesis hash aside), on the pinned thread counts. Finished: synthesis 352 s, floorplan 153 s, placement 1,316 s, clock tree 446 s, route 10,437 s. The route repeats the recorded one: 76,289 violations after the first iteration, none from the 18th, and antenna rounds of 158 nets with 278 diodes, 22 with 46 and 2 with 2. ECO round 1 took 3,494 s and ends at -0.020 ns after routing, and round 2 took 3,883 s and ends at -0.011 ns, both as recorded in runs/release-1.1.rst. Round 3 took 2,821 s and ends at +0.014 ns, and the final stage 1,023 s, so the rebuild is the released layout's. The recorded sign-off with the new shift constraints started on it at 19:32 UTC, so the shift mode's figures of the released layout are not yet measured. The record is completed with that run.
