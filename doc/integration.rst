@@ -3,7 +3,7 @@ Ordesa-MCE integration
 
 Ordesa-MCE is a hard macro that corrects the six-axis pose of one wafer stage. It sits in a strip between the head receiver to the north and the servo-link framer to the south, and the ASIC carries two copies, one per stage. This manual gives what the chip needs to place, supply, clock, reset, time and test the block. Ports, the pose format and the register ring are specified in Ordesa-MCE interface, and the floorplan and clocking in Ordesa-MCE specification.
 
-The block is not signed off. The layout figures below are of the routed layout of the RTL frozen at 73cd815 with the flow of e1169d2 and its three ECO rounds, the third with a later clock on two lane 1 registers, taken from its recorded sign-off at commit 0800ebf (run record Closure of the frozen RTL, section Sign-off after the later clock), from its views built at the same commit (run record Views of the layout with the later clock on lane 1's capture registers) and from scripts/clock_report. That sign-off's verdict is SIGNOFF OPEN: one item is open, with its figure in signoff/pending: the mutant check catches 24 of 30 against 26. Setup (+0.014 ns), hold, recovery, the clock slew and skew limits and the electrical limits are met. scripts/integration_figures writes the tables of figures into doc/integration_figures.rst, each row naming the run that it comes from, so that the next layout replaces them by running it again.
+The block is not signed off. The layout figures below are of the routed layout of the RTL frozen at 73cd815 with the flow of e1169d2 and its three ECO rounds, the third with a later clock on two lane 1 registers, taken from its recorded sign-off at commit db05148, whose figures equal those of the run at 0800ebf (runs/shift-mode.rst; run record Closure of the frozen RTL, section Sign-off after the later clock), from its views built at the same commit (run record Views of the layout with the later clock on lane 1's capture registers) and from scripts/clock_report. That sign-off's verdict is SIGNOFF OPEN: one item is open, with its figure in signoff/pending: the mutant check catches 24 of 30 against 26. Setup (+0.014 ns), hold, recovery, the clock slew and skew limits and the electrical limits are met. scripts/integration_figures writes the tables of figures into doc/integration_figures.rst, each row naming the run that it comes from, so that the next layout replaces them by running it again.
 
 Views
 -----

@@ -1,10 +1,10 @@
 .. Written by scripts/integration_figures, not by hand. Ordesa-MCE integration
    includes each table between its begin and end lines. Inputs:
-   sign-off report runs/signoff-eco3skew-e1169d2.json and run folder build/signoff/ordesa_mce (sign-off at 0800ebf)
-   views build/flow/views (make do-views at 0800ebf)
-   clock report build/flow/clock_report_final.tsv (scripts/clock_report at 0800ebf)
+   sign-off report runs/signoff-shiftcfg-e1169d2.json and run folder build/signoff/ordesa_mce (sign-off at db05148)
+   views build/flow/views (make do-views at db05148)
+   clock report build/flow/clock_report_final.tsv (scripts/clock_report at db05148)
    output load from constraints/ports.sdc
-   command: scripts/integration_figures --signoff-report runs/signoff-eco3skew-e1169d2.json --signoff-commit 0800ebf --views-commit 0800ebf --clock-report-commit 0800ebf
+   command: scripts/integration_figures --signoff-report runs/signoff-shiftcfg-e1169d2.json --signoff-commit db05148 --views-commit db05148 --clock-report-commit db05148
 
 .. begin-outline
 
@@ -18,27 +18,27 @@
    * - die, the abstract's ``SIZE``
      - 5034.96
      - 1118.88
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - core
      - 4999.20
      - 1081.08
-     - sign-off at 0800ebf, placement survey
+     - sign-off at db05148, placement survey
    * - core margin, west and east
      - 17.76 and 18.00
      -
-     - sign-off at 0800ebf, placement survey
+     - sign-off at db05148, placement survey
    * - core margin, south and north
      -
      - 18.90 and 18.90
-     - sign-off at 0800ebf, placement survey
+     - sign-off at db05148, placement survey
    * - obstruction on Metal1, Metal2, Metal3, Metal4, Metal5
      - x = 0.00 to 5016.96
      - y = 0.00 to 1118.88
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - TopMetal1 obstruction besides the supply pins
      - none
      -
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
 
 .. end-outline
 
@@ -64,7 +64,7 @@
      - x = 840.00 to 2480.16
      - 8.16
      - 1 by 0.2
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - south
      - servo-link framer
      - ``pose_out_valid``, ``pose_out_tag``, ``pose_out_data``
@@ -73,7 +73,7 @@
      - x = 2559.36 to 4191.36
      - 8.16
      - 1 by 0.2
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - west
      - chip
      - ``ring_in_data``, ``ring_in_valid``, ``scan_in``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_out``, ``ring_out_data``, ``ring_out_valid``
@@ -82,7 +82,7 @@
      - y = 420.42 to 698.88
      - 7.14
      - 1 by 0.2
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - east
      -
      - none
@@ -91,7 +91,7 @@
      -
      -
      -
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
 
 .. end-pins
 
@@ -117,7 +117,7 @@
      - 75.60
      - y = 18.68 to 1100.20
      - 35.60
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - ``VSS``
      - TopMetal1
      - 66
@@ -126,7 +126,7 @@
      - 75.60
      - y = 18.27 to 1100.61
      - 35.60
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
 
 .. end-supply
 
@@ -146,13 +146,13 @@
      - 0.144
      - 3
      - 66 pin shapes on TopMetal1
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - ``VSS``
      - 1.93
      - 0.161
      - 3
      - 66 pin shapes on TopMetal1
-     - sign-off at 0800ebf
+     - sign-off at db05148
 
 .. end-drop
 
@@ -166,22 +166,22 @@
      - Run
    * - total at typ_1p20V_25C, bench run ``test=workload,seed=1``, ``clk`` at 7.518 ns
      - 166.59 mW
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - of which internal, switching and leakage
      - 101.17, 65.38 and 0.041 mW
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - of which clock network, registers, other logic and SRAMs
      - 49.83, 46.37, 64.42 and 5.96 mW
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - activity window
      - 87.1 us, 660.4 to 747.5 us of the run
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - leakage, slow corner
      - 189.0 uW
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
    * - leakage, fast corner
      - 89.9 uW
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
 
 .. end-power
 
@@ -201,25 +201,25 @@
      - 0.134
      - 2.415 to 3.314
      - 2.581 / 2.973 / 3.439
-     - ``make do-views`` at 0800ebf; scripts/clock_report at 0800ebf
+     - ``make do-views`` at db05148; scripts/clock_report at db05148
    * - ``clk``
      - fast
      - 0.111
      - 1.122 to 1.520
      - 1.252 / 1.423 / 1.641
-     - ``make do-views`` at 0800ebf; scripts/clock_report at 0800ebf
+     - ``make do-views`` at db05148; scripts/clock_report at db05148
    * - ``ring_clk``
      - slow
      - 0.031
      - 0.395 to 0.428
      - 0.465 / 0.480 / 0.491
-     - ``make do-views`` at 0800ebf; scripts/clock_report at 0800ebf
+     - ``make do-views`` at db05148; scripts/clock_report at db05148
    * - ``ring_clk``
      - fast
      - 0.030
      - 0.171 to 0.205
      - 0.200 / 0.218 / 0.230
-     - ``make do-views`` at 0800ebf; scripts/clock_report at 0800ebf
+     - ``make do-views`` at db05148; scripts/clock_report at db05148
 
 .. end-clocks
 
@@ -241,42 +241,42 @@
      - 3.077
      - 0.165
      - 0.5
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - ``clk``
      - typ_1p20V_25C
      - 502
      - 1.986
      - 0.118
      - 0.5
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - ``clk``
      - fast_1p32V_m40C
      - 502
      - 1.369
      - 0.076
      - 0.5
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - ``ring_clk``
      - slow_1p08V_125C
      - 180
      - 0.488
      - 0.015
      - 1.2
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - ``ring_clk``
      - typ_1p20V_25C
      - 180
      - 0.312
      - 0.016
      - 1.2
-     - sign-off at 0800ebf
+     - sign-off at db05148
    * - ``ring_clk``
      - fast_1p32V_m40C
      - 180
      - 0.214
      - 0.017
      - 1.2
-     - sign-off at 0800ebf
+     - sign-off at db05148
 
 .. end-spread
 
@@ -294,37 +294,37 @@
      - 1
      - 0.0217
      - 0.0170
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
    * - ``pose_out_valid``
      - 1
      - 0.0035
      - 0.0028
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
    * - ``ring_out_valid``
      - 1
      - 0.0306
      - 0.0241
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
    * - ``pose_out_data``
      - 192
      - 0.0017 to 0.2543
      - 0.0014 to 0.1998
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
    * - ``pose_out_tag``
      - 8
      - 0.0023 to 0.0146
      - 0.0018 to 0.0114
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
    * - ``ring_out_data``
      - 8
      - 0.0040 to 0.0406
      - 0.0031 to 0.0319
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
    * - ``scan_out``
      - 8
      - 0.0024 to 0.0034
      - 0.0019 to 0.0027
-     - ``make do-views`` at 0800ebf, Liberty
+     - ``make do-views`` at db05148, Liberty
 
 .. end-outputs
 
@@ -348,7 +348,7 @@
      - 0.954
      - 1.091
      - 1.047
-     - ``make do-views`` at 0800ebf, Liberty and scripts/check_liberty
+     - ``make do-views`` at db05148, Liberty and scripts/check_liberty
    * - ``ring_out_valid``
      - fast
      - 10
@@ -356,7 +356,7 @@
      - 0.405
      - 0.450
      - 0.432
-     - ``make do-views`` at 0800ebf, Liberty and scripts/check_liberty
+     - ``make do-views`` at db05148, Liberty and scripts/check_liberty
 
 .. end-loads
 
@@ -372,11 +372,11 @@
    * - slow
      - 9 of 9
      - +4.2%, ``ring_out_valid`` clock to output
-     - ``make do-views`` at 0800ebf, scripts/check_liberty
+     - ``make do-views`` at db05148, scripts/check_liberty
    * - fast
      - 9 of 9
      - +4.1%, ``ring_out_valid`` clock to output
-     - ``make do-views`` at 0800ebf, scripts/check_liberty
+     - ``make do-views`` at db05148, scripts/check_liberty
 
 .. end-agreement
 
@@ -396,54 +396,54 @@
      - ``scan_out[0]``
      - ``ring_clk``
      - 187
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
      - 2,209
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk``
      - 2,210
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk``
      - 2,210
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - 4
      - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk``
      - 2,210
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - 5
      - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk``
      - 2,210
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - 6
      - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk``
      - 2,210
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - 7
      - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk``
      - 2,210
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
    * - all
      -
      -
      -
      - 15,656
-     - ``make do-views`` at 0800ebf
+     - ``make do-views`` at db05148
 
 .. end-scan

@@ -1,6 +1,11 @@
 Ordesa-MCE release notes
 ========================
 
+After release 1.1
+-----------------
+
+The layout is release 1.1's. The shift mode's constraints no longer give the configuration registers two cycles, so every path out of them is checked at one 40 ns shift period, and ordesa_mce_shift.sdc among the views changes with them. The recorded sign-off of the released layout at db05148 with these constraints gave every figure of release 1.1 again, the shift mode's included (setup +15.123 ns at the slow corner, hold +0.049 ns at the fast corner), with the mutant bar still open (runs/shift-mode.rst, runs/signoff-shiftcfg-e1169d2.txt). The interface now gives the range of ``clk`` (down to a period of 80 ns) and the minimum reset length in ``clk`` cycles (21) as well as in ``ring_clk`` cycles.
+
 Release 1.1
 -----------
 

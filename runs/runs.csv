@@ -39,3 +39,4 @@ eco3-e1169d2-boxguides,73cd815 with the flow of e1169d2 and the third round with
 eco3-e1169d2-boxguides-passes,73cd815 with the flow of e1169d2 and the third round with box guides and two passes of repair and legalisation each followed by a new estimate of the changed nets (scripts of a scratch copy; setup margin 0.12 ns; three threads; trial outside the stage),ECO stage third round through one antenna round to 0 router violations; result not taken further,-0.081 func slow on the stage extraction after routing (5 endpoints; -0.043 and -0.024 ns estimated again after the two passes),-0.2 func slow,+0.033 (flow constraints),congestion at the incremental global route (GRT-0115); 13 nets with box guides; new cells legalised 50.6 and 47.1 um away,0 router violations,,0.35,0.36,0.32 on the stage extraction,closure.rst
 eco3skew-e1169d2,73cd815 with the flow of e1169d2 and flow/eco_round3.tcl of cac849d (third round: clock buffers on plate 2's map_data[10] and on lane 1's part_final_sum[168] and part_final_carry[169]; box guides; hold repair only; twelve threads; 1757 s),ECO stage third round through one antenna round to 0 router violations; 10 nets routed again (7 with box guides),+0.014 func slow on the stage extraction after routing (-0.011 before the round),0.0 func slow,+0.033 (flow constraints),no congestion warning at the incremental global route,0 router violations,,,,,closure.rst
 signoff-eco3skew-e1169d2,73cd815 with the flow of e1169d2 and three ECO rounds with the later clock (final stage 570 s; sign-off at 0800ebf),routed to GDS after the ECO stage; recorded sign-off SIGNOFF OPEN (mutants only),+0.014 func slow at sign-off (recovery +0.468),0.0 func slow at sign-off,+0.049 func fast at sign-off,0 edges,0 markers (main rules); 0 antenna nets; 0 router violations,2702175 in the final layout (sign-off),0.346 at sign-off,0.360 at sign-off,0.322 at sign-off,signoff-eco3skew-e1169d2.txt
+signoff-shiftcfg-e1169d2,73cd815 with the flow of e1169d2 and three ECO rounds with the later clock rebuilt from an empty build folder (route 10437 s; ECO rounds 3494 3883 2821 s; final 1023 s); shift mode without the configuration exception; sign-off at db05148,routed to GDS after the ECO stage; recorded sign-off SIGNOFF OPEN (mutants only),+0.014 func slow at sign-off; shift +15.123 slow,0.0 func slow at sign-off,+0.049 func and shift fast at sign-off,0 edges,0 markers (main rules); 0 antenna nets; 0 router violations,2702175 in the final layout (sign-off),0.346 at sign-off,0.360 at sign-off,0.322 at sign-off,shift-mode.rst

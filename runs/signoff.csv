@@ -7,7 +7,7 @@ ordesa_mce,bench_workload_start_ns,660376
 ordesa_mce,cell_area_um2,2.70218e+06
 ordesa_mce,core_area_um2,5.40454e+06
 ordesa_mce,die_area_um2,5.63352e+06
-ordesa_mce,excepted_endpoints,32066
+ordesa_mce,excepted_endpoints,20164
 ordesa_mce,exceptions,12
 ordesa_mce,hold_slack_ns,0.049043
 ordesa_mce,max_delays_ns,47.518

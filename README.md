@@ -2,7 +2,7 @@
 
 Ordesa-MCE is the grid-map pose correction engine of a stage metrology ASIC. It takes an uncorrected six-axis pose from the head receiver, places the four encoder heads on their grating plates, interpolates each plate's calibration map, solves for the pose correction in three iterations and a final six-axis pass, and passes the corrected pose to the servo-link framer. It is one flat macro in IHP SG13G2 with eight 256x64 SRAMs, clocked at 133 MHz, and configured over an 8-bit register ring.
 
-The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed to GDS and through the recorded sign-off five times. The first route (route stage of 8d6329a, run at 1634d37, runs/signoff-73cd815.txt) missed setup by 1.922 ns and recovery by 0.614 ns, because the flow's wire estimates put the routed wires at a third less capacitance than the sign-off's extraction. The flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes; its route of the same placement (flow e1169d2, run at a58db72) missed setup by 0.256 ns on 10 endpoints and hold by 0.136 ns on 27 SRAM data pins. Two ECO rounds (flow/eco.tcl, flow/eco_round.tcl) then repaired the extracted block and routed the changed nets again (run at 801729c, runs/signoff-eco-e1169d2.txt: setup -0.011 ns on one endpoint, one clock pin at 150.86 ps), and a third round hung that clock pin on a buffer of its own (flow/eco_round3.tcl, flow/eco_clock_pins.tcl; run at 647ef75, runs/signoff-eco3-e1169d2.txt: setup still -0.011 ns). Release 1.0 is that layout, tagged `v1.0` at commit 53bb992 (runs/release-1.0.rst). The third round now also hangs the clock pins of the two lane 1 registers that capture the worst paths on buffers of their own, so that they capture later (useful skew). That layout (run at 0800ebf, runs/signoff-eco3skew-e1169d2.txt) stands at SIGNOFF OPEN with one item open: 29 checks pass, setup (+0.014 ns), hold, recovery, DRC, LVS, routing, antenna, electrical, clocks, static drop and power among them, and the mutant bar is open (24 of 30 against 26, in signoff/pending; runs/closure.rst, runs/bench-mutants.rst). Unless a row names another run, layout figures are those of the sign-off at 0800ebf. Release 1.1 is this layout, tagged `v1.1` at commit 2a5209b: its release run fails only on the mutant bar (30 checks passed), as the release bars allow no open item, and a clean clone's `make signoff` rebuilt every result and reproduced these figures (runs/release-1.1.rst). Release 1.0 (`v1.0`) is the layout before the later clock.
+The block is not signed off. The RTL was frozen at commit 2522a49 and reopened once, for the timing after the clock tree of its placement by unit: configuration writes from the register block and the scheduler's broadcast crossed the 5 mm strip in one cycle. Each lane now registers its own write strobe, field and data before decoding them, the scheduler keeps a copy of its engine state for each lane, and the map write path is registered at the scheduler and the banks. The RTL is frozen again at commit 73cd815, and its outline stays as frozen in flow/config.mk. A first layout of earlier RTL went to GDS and through the whole sign-off (runs/first-layout.rst). The netlist of RTL 2522a49 (flow 102aa62) was routed to GDS and through the recorded sign-off at commit 29aba8a: DRC, LVS, routing, static drop, power and clocks pass, and one antenna net, setup, hold, slew, capacitance and clock fanout are open (runs/signoff-102aa62.txt, runs/closure.rst). The layout of the RTL frozen at 73cd815 was routed to GDS and through the recorded sign-off five times. The first route (route stage of 8d6329a, run at 1634d37, runs/signoff-73cd815.txt) missed setup by 1.922 ns and recovery by 0.614 ns, because the flow's wire estimates put the routed wires at a third less capacitance than the sign-off's extraction. The flow now estimates with values fitted to that extraction (flow/rc.tcl), splits the clock roots in the tree stage and repairs on the global routes; its route of the same placement (flow e1169d2, run at a58db72) missed setup by 0.256 ns on 10 endpoints and hold by 0.136 ns on 27 SRAM data pins. Two ECO rounds (flow/eco.tcl, flow/eco_round.tcl) then repaired the extracted block and routed the changed nets again (run at 801729c, runs/signoff-eco-e1169d2.txt: setup -0.011 ns on one endpoint, one clock pin at 150.86 ps), and a third round hung that clock pin on a buffer of its own (flow/eco_round3.tcl, flow/eco_clock_pins.tcl; run at 647ef75, runs/signoff-eco3-e1169d2.txt: setup still -0.011 ns). Release 1.0 is that layout, tagged `v1.0` at commit 53bb992 (runs/release-1.0.rst). The third round now also hangs the clock pins of the two lane 1 registers that capture the worst paths on buffers of their own, so that they capture later (useful skew). That layout (run at 0800ebf, runs/signoff-eco3skew-e1169d2.txt) stands at SIGNOFF OPEN with one item open: 29 checks pass, setup (+0.014 ns), hold, recovery, DRC, LVS, routing, antenna, electrical, clocks, static drop and power among them, and the mutant bar is open (24 of 30 against 26, in signoff/pending; runs/closure.rst, runs/bench-mutants.rst). Unless a row names another run, layout figures are those of the sign-off at db05148, a rebuild of that layout from an empty build folder whose figures equal those of the sign-off at 0800ebf, with the shift mode no longer giving the configuration registers two cycles (runs/shift-mode.rst). Release 1.1 is this layout, tagged `v1.1` at commit 2a5209b: its release run fails only on the mutant bar (30 checks passed), as the release bars allow no open item, and a clean clone's `make signoff` rebuilt every result and reproduced these figures (runs/release-1.1.rst). Release 1.0 (`v1.0`) is the layout before the later clock.
 
 ![Routed first layout: SRAM rows north and south, supply pins on TopMetal1 along the middle, pose-in pins north-west, pose-out pins south-east](doc/routed.png)
 
@@ -10,7 +10,7 @@ Routed block of the first layout (RTL 8fb704c), drawn by the flow's final report
 
 ## Targets and results
 
-Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_mce.toml --record -j 12` at commit 0800ebf on the routed layout of the RTL frozen at 73cd815 with the flow of e1169d2 and its three ECO rounds, the third with the later clock on lane 1's capture registers (runs/signoff-eco3skew-e1169d2.txt, runs/signoff.csv), unless the row names another run. The same layout without the later clock (sign-off at 647ef75, release 1.0, runs/signoff-eco3-e1169d2.txt), the same route after two ECO rounds (sign-off at 801729c, runs/signoff-eco-e1169d2.txt), the same route without the ECO rounds (sign-off at a58db72, runs/signoff-e1169d2.txt), the route of 8d6329a (sign-off at 1634d37, runs/signoff-73cd815.txt) and flow 102aa62 (RTL 2522a49, sign-off at 29aba8a, runs/signoff-102aa62.txt) are named where their figure is compared or is the only one. The first layout (RTL 8fb704c, runs/first-layout.rst) is named where its figure is the only one.
+Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_mce.toml --record -j 12` at commit db05148 on the routed layout of the RTL frozen at 73cd815 with the flow of e1169d2 and its three ECO rounds, the third with the later clock on lane 1's capture registers (runs/signoff-shiftcfg-e1169d2.txt, runs/signoff.csv; every figure equal to that of the run at 0800ebf, runs/signoff-eco3skew-e1169d2.txt), unless the row names another run. The same layout without the later clock (sign-off at 647ef75, release 1.0, runs/signoff-eco3-e1169d2.txt), the same route after two ECO rounds (sign-off at 801729c, runs/signoff-eco-e1169d2.txt), the same route without the ECO rounds (sign-off at a58db72, runs/signoff-e1169d2.txt), the route of 8d6329a (sign-off at 1634d37, runs/signoff-73cd815.txt) and flow 102aa62 (RTL 2522a49, sign-off at 29aba8a, runs/signoff-102aa62.txt) are named where their figure is compared or is the only one. The first layout (RTL 8fb704c, runs/first-layout.rst) is named where its figure is the only one.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -50,15 +50,14 @@ Layout figures come from the recorded sign-off run `signoff run signoff/ordesa_m
 
 ## Closed and open
 
-Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`); the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the route of the frozen RTL with them and three ECO rounds on the extracted block (flow/eco.tcl, flow/eco_round.tcl), and, in the third, a later clock on the two lane 1 registers that capture the worst paths, with setup (+0.014 ns), hold, recovery, clocks, slew, capacitance and fanout met at the sign-off (run at 0800ebf); the hand-off views of that layout, built and checked, and the project's own checks on it, the four-state simulation included (runs/views-eco3skew-e1169d2.rst); where each clock gate stands against its registers, measured (scripts/clock_gate_report); the integration manual's figures generated from the views and sign-off (scripts/integration_figures); releases 1.0 (tag `v1.0`, 53bb992) and 1.1 (tag `v1.1`, 2a5209b), each with its release run and a clean clone's rebuild that reproduced every result (runs/release-1.0.rst, runs/release-1.1.rst); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
+Closed: the specification, the interface and the design review, with the reviews of the carry-save change and of the closure plan (rows V1 to V3); the bit-exact model, the wordlength search and the accuracy test; the schedule search for 2, 3 and 4 multipliers; the RTL of every unit at full size, frozen again at 73cd815 with configuration and map writes registered at the lanes, the scheduler and the banks; the bench with its twelve runs, which measures the latency and iteration bounds itself, writes and reads back the whole map, and checks a commit's switch, a write refused in a set in use, reads right after writes and each reset across a lane write; the commit and write cycles against the register block (tests/unit/bench_cycles.sh); coverage at 100%; the carry-save faults of the sign-off's faults check; the proofs that the transform's carry-save pair never wraps and on five mutant survivors, each stating what it covers (tests/formal, `make formal`); constraints for both modes; the floorplan with the SRAM side keep-out, the power grid, scan with port buffers, the clock stage and routing scripts; each adder and each unit mapped apart, with the adder depth, the unit names and the select flops checked after synthesis (scripts/check_adders, check_units, check_selects); the floorplan by unit with 24 um channels and its region fill check; deep buffer trees rebuilt on the final placement (flow/buffer_trees.tcl); the configuration writes and broadcast after the clock tree; the hand-off views (`make views`); the first layout, flow 102aa62 and the RTL frozen at 73cd815 to GDS, with the recorded sign-offs of flow 102aa62 and of the RTL frozen at 73cd815 (DRC, LVS, routing, antenna, static drop, power, clocks and function pass on the latter); the flow's wire estimates fitted to the sign-off's extraction (flow/rc.tcl, flow/rc_fit); the route of the frozen RTL with them and three ECO rounds on the extracted block (flow/eco.tcl, flow/eco_round.tcl), and, in the third, a later clock on the two lane 1 registers that capture the worst paths, with setup (+0.014 ns), hold, recovery, clocks, slew, capacitance and fanout met at the sign-off (run at 0800ebf, and at db05148 with the shift mode's paths out of the configuration registers checked at one shift period); the hand-off views of that layout, built and checked, and the project's own checks on it, the four-state simulation included (runs/views-eco3skew-e1169d2.rst); where each clock gate stands against its registers, measured (scripts/clock_gate_report); the integration manual's figures generated from the views and sign-off (scripts/integration_figures); releases 1.0 (tag `v1.0`, 53bb992) and 1.1 (tag `v1.1`, 2a5209b), each with its release run and a clean clone's rebuild that reproduced every result (runs/release-1.0.rst, runs/release-1.1.rst); the project's own checks, each seen to fail on a bad input (tests/unit, the view check on a small block of its own); CI from a clean checkout.
 
 Open:
-- Mutants: 24 of 30 against 26, the one item open in the recorded sign-off at 0800ebf; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
+- Mutants: 24 of 30 against 26, the one item open in the recorded sign-off at db05148; a run with the sign-off's time-outs four times longer left the same six survivors (runs/bench-mutants.rst).
 - The frozen RTL's placement misses the placed bound by 0.131 ns (map read data into the register block).
 - flow/rc.tcl uses its slow-corner wire capacitance at the fast corner as well, 27% above the sign-off's fast-corner extraction, which flatters hold in the flow's estimates; it is to be corrected with the next run of the tree stage (runs/closure.rst).
 - The whole-map run uses a 100 ns core clock, since at 7.518 ns it alone would take some 28 s of the 40 s that all runs may take. That period lies outside the range of the core clock (up to 80 ns) over which the interface holds.
 - One gate serves every register of an enable, so the registers of a gate spread over a median of 160 by 68 um and up to 975 by 178 um; a gate stands a median of 26 um from their centroid (runs/closure.rst, section Layout of the frozen RTL).
-- The shift mode no longer takes the configuration registers' two cycles (constraints/shift.sdc), so its paths out of those registers are checked at one 40 ns period. The recorded sign-off of the released layout with that change is still to be made: the layout is being rebuilt from an empty build folder (runs/shift-mode.rst), and until then the figures above are those of the sign-off at 0800ebf, whose shift mode gave those paths two periods.
 - signoff/pending lists every miss with its figure.
 
 The block is one flat level, so flat timing across a hierarchy does not apply.
